@@ -1,0 +1,718 @@
+=======================
+Mayon-MMU specification
+=======================
+
+Mayon-MMU is the second-level translation unit of one server core. It takes
+two lookups per cycle from the load-store unit and answers hits in five cycles
+from a 2,048-entry TLB or a 512-entry prefetch buffer. Misses go to page
+walkers (``NUM_WALKERS``, default 12, legal 4 to 16) that read four-level page
+tables through the L2 cache of the core. The block is built in ASAP7 and
+closes at 1.05 GHz at SS, 0.63 V, 100 C.
+
+The design is flat, one level named ``mayon_mmu``, so no hierarchy is timed
+across. Stepping B is the same database after one functional ECO, with a
+separate sign-off configuration ``mayon_mmu_b`` against the same limits.
+
+Ports, registers, the page-table format and the L2 protocol are specified in
+*Mayon-MMU interface*. This document covers how the block meets them.
+
+Design
+======
+
+The block has two clocks and two resets.
+
+========================  ===================================================
+item                      name
+========================  ===================================================
+top module and level      ``mayon_mmu`` (stepping B: ``mayon_mmu_b``)
+sizing parameter          ``NUM_WALKERS``, default 12, legal 4 to 16
+core clock                ``clk``, 952 ps
+control clock             ``clk_axi``, made by the divider clock gate, 1,904 ps
+core reset                ``rst_n``, active low
+control reset             ``axi_aresetn``, active low
+modes                     ``func``, ``shift`` (``clk`` at 10 ns)
+========================  ===================================================
+
+All units except the AXI4-Lite slave run on ``clk``. The slave and the
+control registers run on ``clk_axi``. The two clocks share a master, so the
+paths between them are ordinary synchronous paths.
+
+Units
+-----
+
+==================  ==================  ====================================================
+unit                instance            contents
+==================  ==================  ====================================================
+``clock_reset``     ``u_clock_reset``   phase flop, divider clock gate, reset synchronisers, test bypass
+``axi_slave``       ``u_axi``           AXI4-Lite slave and control registers (``clk_axi``)
+``core_control``    ``u_core_control``  root register, ``root_valid``, init and flush sequencer, sweep counter, command receivers
+``event_counters``  ``u_counters``      twelve 32-bit counters
+``lookup_unit``     ``u_lookup``        two ``lsu_port``, ``bank_arbiter``, ``req_pipe``, four ``tlb_bank``, ``rsp_select``
+``miss_unit``       ``u_miss``          ``miss_queue``, ``walk_table``, walkers, ``walk_cache``, ``l2_port``, four ``fill_arbiter``, ``predictor``
+==================  ==================  ====================================================
+
+Inside ``u_lookup`` the instances are ``u_port_0``, ``u_port_1``,
+``u_arbiter``, ``u_req_pipe``, ``u_bank_0`` to ``u_bank_3`` and
+``u_rsp_select``. A bank contains ``u_tlb_a0``, ``u_tlb_b0``, ``u_tlb_a1`` and
+``u_tlb_b1`` (``sram_64x256``) and ``u_pb_tag`` and ``u_pb_data``
+(``regfile_128x64``). Inside ``u_miss`` the walkers are
+``g_walker[i].u_walker``, the fill arbiters ``g_fill_arb[b].u_fill_arb``, and
+the walk cache ``u_walk_cache`` holds ``u_wc_0`` and ``u_wc_1``. Each macro
+sits behind a wrapper whose macro instance is named ``u_macro``.
+
+Lookup pipeline
+===============
+
+A lookup enters a two-entry queue at its port, because ``lsuN_req_ready`` is a
+register. The central bank arbiter then gives each bank one requester per
+cycle, chosen from the two port heads and the fill of that bank.
+
+=====  =====  ==========================  ==============================================================
+stage  cycle  place                       work
+=====  =====  ==========================  ==============================================================
+S0     t      north edge                  handshake, request written into the port queue
+S1     t+1    north centre, wire to bank  arbiter grants one requester per bank, grant goes to the bank
+S2     t+2    bank                        request register drives the SRAM and prefetch-buffer address pins
+S3     t+3    bank                        SRAM read, four tag and ASID compares, prefetch-buffer compare,
+                                          parity, way select, result register
+S4     t+4    bank to north centre        wire back north, 4:1 bank select, response register
+S5     t+5    north edge                  response valid on the port
+=====  =====  ==========================  ==============================================================
+
+A hit answers in cycle t+5 when the queue is empty and the bank is free. The
+arbiter sits next to the lookup ports, so the loop from a queue head through
+the grant to the dequeue stays short.
+
+The bank returns only hit, miss and the selected entry. The request itself
+(VPN, ASID, port, tag) stays on the north side in ``req_pipe``, a per-port
+four-stage shift register beside the arbiter, and a copy goes to the miss
+queue from S4. No request field travels back along the block.
+
+Two port heads that want one bank in one cycle are resolved in favour of the
+port that lost the previous such conflict. After reset port 0 wins first.
+Lookups have priority over fills for the bank slot, with the exception given
+under `TLB fills`_.
+
+Response slots
+--------------
+
+The S5 slot of a port belongs to the lookup granted for that port four cycles
+earlier. A per-port four-stage occupancy register records each S1 grant, and
+its bit clears when S3 finds a miss. Bank conflicts and fills can hold a
+lookup between S0 and S1, so the slot is taken at the grant and not at
+acceptance.
+
+A walk response waits in a one-entry staging buffer per port in
+``rsp_select`` and leaves in any cycle whose S5 slot is empty. Once it has
+waited a cycle, the arbiter withholds the next grant of that port, so a slot
+falls free four cycles later. The response channel has no ready, and this rule
+is what keeps two answers from meeting in one slot.
+
+TLB banks
+=========
+
+The bank is ``vpn[1:0]``, the set is ``vpn[8:2]`` and the tag is
+``vpn[35:9]``. Each bank has four 64x256 macros with 4 ways per set.
+
+=========  ============  ======================================
+macro      sets          ways in a row
+=========  ============  ======================================
+A0         0 to 63       way 0 in bits 127:0, way 1 in 255:128
+B0         0 to 63       way 2 in bits 127:0, way 3 in 255:128
+A1         64 to 127     way 0 in bits 127:0, way 1 in 255:128
+B1         64 to 127     way 2 in bits 127:0, way 3 in 255:128
+=========  ============  ======================================
+
+A lookup reads A and B of one half at row ``set[5:0]``, with ``set[6]``
+choosing the half. The other half is free in that cycle for a fill read.
+
+TLB entry
+---------
+
+An entry is 128 bits. Parity is even, so the XOR of the covered bits and the
+parity bit is 0. An all-zero entry (as written by the sweep) is invalid and
+has good parity.
+
+=======  ===========  ====================================================
+bits     field        meaning
+=======  ===========  ====================================================
+127      valid
+126:100  tag          ``vpn[35:9]``
+99:84    asid         ASID of the demand request
+83:44    ppn          physical page number
+43:37    perm         R W X U G A D, R in bit 43
+36       tag parity   over bits 127:84 (valid, tag, ASID)
+35       data parity  over bits 83:37 (PPN, permissions)
+34:0     zero
+=======  ===========  ====================================================
+
+A way hits when it is valid, both parity bits check, the tag matches, and the
+ASID matches or G is set. A way with a parity failure does not hit, is treated
+as a miss and is counted as a parity error (see *Mayon-MMU interface*, section
+Event counters).
+
+TLB fills
+---------
+
+The macros have no write mask, so a TLB fill is a read-modify-write of one
+row. The fill waits in the one-entry fill buffer of the bank. Its read goes to
+the half that holds its set, in a cycle when no lookup reads that half, so it
+costs no lookup slot. The write takes the bank slot, which is the one slot a
+fill is given. A fill that has waited 16 cycles takes the next slot of its
+bank for its read or its write, so sustained hits cannot starve the walkers.
+
+The read picks the victim in this order:
+
+1. the way that already holds this page (valid, same tag, same ASID),
+2. an invalid or parity-failed way, lowest first,
+3. the round-robin way of the bank, which advances on each fill that uses it.
+
+No fill read starts in a bank while an earlier write there is pending, so a
+page is never held twice in one set. A fill that finds its page in a way
+overwrites that way.
+
+Prefetch buffer
+===============
+
+Each bank has a tag and a data ``fakeregfile_128x64`` (one read port, one
+write port), direct-mapped at ``vpn[8:2]``. Both are read in S2 and S3 beside
+the TLB. A prefetch-buffer fill is one write to both macros and takes the bank
+slot, so no lookup reads that bank in the cycle of the write and a row is
+never read and written together. The write mask is tied to all ones. A fill
+always replaces whatever the row held.
+
+Tag word
+--------
+
+=====  ========  ================================================
+bits   field     meaning
+=====  ========  ================================================
+63     valid
+62:36  vpn       ``vpn[35:9]``
+35:20  asid      ASID of the demand request that harvested it
+19     G         global, from the PTE
+18:15  dist      harvest distance, signed, -7 to +7, never 0
+14     parity    even, over bits 63:15
+13:0   zero
+=====  ========  ================================================
+
+Data word
+---------
+
+=====  ========  ================================================
+bits   field     meaning
+=====  ========  ================================================
+63:24  ppn
+23:17  perm      R W X U G A D, R in bit 23
+16     parity    even, over bits 63:17
+15:0   zero
+=====  ========  ================================================
+
+An entry hits under the same rules as a TLB way, with both words checked for
+parity. A TLB hit wins over a prefetch-buffer hit of the same page. A
+prefetch-buffer hit answers the lookup and reports its distance to the
+predictor. The entry stays where it is and is not copied into the TLB.
+
+Miss handling
+=============
+
+Miss queue
+----------
+
+The miss queue holds 16 misses, each made from the request copy in
+``req_pipe`` and the miss bit of the bank. Up to two enter per cycle (port 0
+ahead of port 1 in one cycle) and up to two move per cycle to the walk table.
+
+The arbiter grants a lookup only while the free entries at the start of the
+cycle are at least the lookups in S1 to S4 plus this cycle's grants. When it
+stops granting, the port queues fill and ready falls, so no miss is dropped.
+
+Allocation loop
+---------------
+
+The walk table keeps, per walker, a busy bit, VPN, ASID and a merge list of
+eight (port, tag) pairs, the first of which is the request that started the
+walk. It sits in flops together at the block centre. In one cycle it takes up
+to two misses from the queue head and:
+
+- compares them with each other and with all busy walkers (VPN and ASID),
+- merges a miss that matches a busy walker into its list,
+- gives a miss that matches nothing the lowest free walker,
+- merges the second of two misses to one new page into the walker just given
+  to the first,
+- updates the walker entries at the end of the cycle.
+
+The misses of the next cycle see the updated table. This is the one-cycle
+allocation loop of the requirements, and restructuring it must keep the port
+traces cycle-exact. A miss that finds no free walker, or a full merge list,
+stays at the queue head and holds the misses behind it. Lookups stall only
+when the queue is full. A list entry frees when its response has been handed
+to the port.
+
+Walker bodies (line buffers and walk state machines) lie between the walk
+table and the L2 pins, so the loop does not span them.
+
+Walkers
+=======
+
+A walker latches the core-domain root register when its walk starts, probes
+the walk cache, reads the remaining levels from L2 and keeps the 64-byte leaf
+line. Each walker has at most one L2 read outstanding, tagged with its walker
+number.
+
+The walk runs from the deepest cached pointer:
+
+1. A probe for the level-3 table pointer. A hit leaves only the leaf line to
+   read.
+2. After a miss, a probe for the level-2 table pointer. A hit leaves the
+   level-2 PTE and the leaf line to read.
+3. After a second miss, reads of levels 0 to 3 from the root.
+
+Probes are skipped while ``walk_cache_enable`` is 0. The PTE decode and the
+fault rules are given in *Mayon-MMU interface*, section Page tables.
+
+At the leaf the walker queues the responses for its demand request and its
+merged requests, the demand TLB fill, walk-cache fills for the pointers it
+read from L2, and prefetch-buffer fills for the neighbours chosen. A fault
+(page fault or access fault) answers all requests on the list and fills
+nothing, the walk cache included.
+
+A walker stays busy until its fills and responses have drained and eight
+cycles have passed since its demand fill was written. Misses that arrive in
+that time merge and are answered at once from the held line. The eight cycles
+cover a lookup that read the bank before the fill was written. A miss that
+waited longer in the queue can start a second walk for a page already present.
+The fill read then finds the page and overwrites that same way.
+
+L2 port
+-------
+
+``l2_port`` counts credits, at most 16, and sends one request per cycle while
+the count is nonzero. It registers ``l2_link_up`` from ``link_enable``, which
+``core_control`` holds low during the core reset and during each sweep
+(init and flush). While ``l2_link_up`` is low the credit count is held at 0
+and ``l2_credit`` and the ``l2_rsp_*`` inputs are ignored. This holds for a
+flush sweep just as for a reset, so no credit granted before a flush
+survives it. The L2 side drops its reads and credits when the link falls.
+
+Beats are captured into the line buffer of the walker named by
+``l2_rsp_id``. The line buffers are clock-gated per beat half.
+
+Walk cache
+==========
+
+The walk cache has 256 entries, 64 sets of four ways, in two 64x256 macros
+(``u_wc_0`` holds ways 0 and 1, ``u_wc_1`` ways 2 and 3, the lower way in
+bits 127:0). It holds pointers to level-2 and level-3 tables, tagged by ASID,
+level and VPN prefix.
+
+======================  =========  ===============  ================
+entry kind              level bit  set              prefix compared
+======================  =========  ===============  ================
+level-3 table pointer   1          ``vpn[14:9]``    ``vpn[35:9]``
+level-2 table pointer   0          ``vpn[23:18]``   ``vpn[35:18]``
+======================  =========  ===============  ================
+
+=======  ===========  =====================================================
+bits     field        meaning
+=======  ===========  =====================================================
+127      valid
+126      level        1: points to a level-3 table, 0: to a level-2 table
+125:99   prefix       ``vpn[35:9]``, with bits 107:99 written 0 for level 0
+98:83    asid
+82:43    ppn          PPN of the table pointed to
+42       tag parity   even, over bits 127:83
+41       data parity  even, over bits 82:43
+40:0     zero
+=======  ===========  =====================================================
+
+The walk cache has one access per cycle, shared round-robin by the walkers for
+probes and fill reads and writes. Fills are read-modify-write with the victim
+order of the TLB, and no fill read starts while an earlier fill write is
+pending. Fills are made only while ``walk_cache_enable`` is 1. The entries
+stay in place when the bit is cleared.
+
+Harvest and predictor
+=====================
+
+The demand PTE is index ``i = vpn[2:0]`` of the leaf line. A neighbour
+``j != i`` maps to ``{vpn[35:3], j}`` at distance ``d = j - i``. A neighbour
+is harvested only if a demand walk to its PTE would return a translation
+without a fault, and in addition:
+
+- ``prefetch_enable`` is 1,
+- the demand leaf was at level 3 and did not fault,
+- predictor counter ``d`` is at least 4, or this leaf is a forced harvest.
+
+Invalid PTEs, reserved encodings and pointers are therefore not harvested,
+and no prefetch-buffer entry can answer a lookup that a walk would fault.
+
+A neighbour fill goes to the prefetch buffer of bank ``j[1:0]`` at index
+``{vpn[8:3], j[2]}``. The demand fill goes to the TLB.
+
+A 4-bit leaf counter, cleared by the core reset, advances on each level-3
+demand leaf that translates without a fault. A leaf that finds it at 0 is a
+forced harvest and takes all neighbours that pass the fault rule, whatever
+the counters say. One leaf in 16 is forced, so a distance whose counter has
+dropped below 4 can train again.
+
+The predictor keeps 14 four-bit counters for distances -7 to -1 and +1 to +7.
+The core reset and ``predictor_reset`` set them all to 4. In each cycle each
+prefetch-buffer hit (at most one per bank) adds 1 to the counter of its distance, up to 15.
+If any counter reaches 15 in that update, all 14 are halved (shifted right by
+one) in the same update. Harvest decisions use the counter values at the start
+of the cycle.
+
+Fill network
+============
+
+Each bank has a fill arbiter that picks, round-robin over the walkers, one
+pending TLB or prefetch-buffer fill for that bank and drives a registered
+fill bus of about 100 bits (``fill_t``, 109 bits) to the bank. The bank takes
+it when its fill buffer is free and reports each write back to the walker.
+A fill that enters a bank buffer is always written. A fill to a page already
+valid in a way of its set overwrites that way.
+
+The fill arbiters also receive the registered "line held, fills pending" bit
+of each walker. The base design counts the cycles with three or more set
+(fill-backlog counter), and stepping B reads them.
+
+Control and counters
+====================
+
+The AXI4-Lite slave and the control registers (CTRL and the staged ROOT_LO)
+run on ``clk_axi``. The root register, ``root_valid``, the sequencer and the
+counters run on ``clk``. The register map is in *Mayon-MMU interface*,
+section Registers.
+
+Commands from the control domain to the core domain (flush, predictor reset,
+ROOT commit, counter clear with a 4-bit index) are toggles. The data they
+carry stays in ``clk_axi`` flops while the toggle travels, and
+``core_control`` acts once on each toggle change. While the core reset is
+active the receivers copy the toggles instead of acting on them. The control
+reset clears the toggles and, in the same reset, the copies held by the
+receivers. So a command in flight when either reset starts is dropped, and a
+control reset never creates a command.
+
+Root and acceptance
+-------------------
+
+The ROOT_HI write commits both halves into the root register and sets
+``root_valid``. The core reset clears both. The control reset touches
+neither. Lookups are accepted only while
+
+``accept_enable = enable & root_valid & init_done & !flush_busy``
+
+and the core is out of reset. So after a core reset no lookup is accepted
+until ROOT has been written again, even though ``enable`` survives that reset.
+
+Init and flush
+--------------
+
+When the core reset ends, the sequencer sweeps rows 0 to 127 in 128 cycles.
+Row ``r`` is written invalid in all TLB and walk-cache macros
+(``r < 64``) and in all prefetch-buffer macros. Then ``init_done`` is set.
+
+A flush sets ``flush_busy`` and stops acceptance. It waits for ``lookup_idle``
+and ``miss_idle`` (nothing in the port queues, S1 to S5, the bank fill
+buffers, the miss queue or the walkers), sweeps the same 128 rows, and clears
+``flush_busy``. ``link_enable`` is 0 during both sweeps. A flush command that
+arrives while a flush or the init sweep runs is absorbed by it.
+
+A context switch clears ``enable``, waits for STATUS.idle, writes ROOT and
+sets ``enable``. Entries are tagged by ASID, so only a reused ASID needs a
+flush.
+
+Counters
+--------
+
+``event_counters`` adds the registered per-cycle increments of the units into
+twelve 32-bit counters. The list and the event definitions are in
+*Mayon-MMU interface*, section Event counters.
+
+Clocks and resets
+=================
+
+Divider
+-------
+
+``clk_axi`` is ``clk`` through a wrapped ICG cell (``clock_gate``). Its enable
+is ``phase_q``, the timed input ``clk_axi_phase`` flopped once on ``clk``. When
+``clk_axi_phase`` is sampled high at a rising edge of ``clk``, ``clk_axi``
+rises at the next one. The clock controller of the chip drives the phase so
+that ``clk_axi`` rises on every second edge of ``clk``, in step with the
+AXI4-Lite master. The phase flop has no reset, so the divider runs through both
+resets. It is the one flop of the design without a reset.
+
+In test ``test_mode`` drives the gate test enable, so all flops see ``clk``.
+
+Synchronisers
+-------------
+
+``rst_n`` and ``axi_aresetn`` each pass a two-flop synchroniser on ``clk``,
+placed at the west end beside the pins. The synchronisers have no reset of
+their own. Their first stages are not scanned. All other flops have a
+synchronous reset, and the clock gates are forced open while their reset is
+active so that gated flops see it.
+
+In test mode the synchronisers are bypassed and the ports drive the internal
+resets directly.
+
+Reset of one domain
+-------------------
+
+The core reset clears the lookup pipeline, miss queue, walk table, walkers,
+walk-cache control, fill network, counters, predictor, root register and
+``root_valid``, and drops ``l2_link_up``. It leaves the control registers and
+the divider alone. After it the init sweep runs.
+
+The control reset clears the AXI slave and the control registers, including
+``enable`` and the staged ROOT_LO. It leaves the root register, ``root_valid``
+and every walk alone. Lookups already accepted are answered. Clearing
+``enable`` stops new ones.
+
+A port is not ready while the logic behind it is in reset. The behaviour at
+each port is given in *Mayon-MMU interface*, section Reset behaviour.
+
+Minimum reset lengths
+---------------------
+
+A pulse of L cycles on a reset port gives an internal reset of at least L-1
+cycles, because the first synchroniser stage can miss the first low sample.
+Assertion reaches the flops two or three cycles late, which does not shorten
+the pulse.
+
+For the core reset the internal pulse must contain:
+
+=====================================================  ==========
+what must clear                                        clk cycles
+=====================================================  ==========
+clock-gate enables forced open through the ICG latch   1
+reset edge for all core flops, gated or not            1
+=====================================================  ==========
+
+After the second cycle ready, ``rsp_valid``, ``l2_link_up`` and
+``l2_req_valid`` are low.
+
+With the cycle the synchroniser can lose, ``rst_n`` needs 3 cycles. The
+handshakes behind it clear in those cycles. The lookup pipeline and the miss
+side are flops, the L2 side sees ``l2_link_up`` low for the whole sweep (at
+least 128 cycles), and the command receivers copy the toggles. We specify
+**rst_n low for at least 8 clk cycles**, the length of the control reset, so
+one reset controller can release both after the same count. The other 5
+cycles are margin.
+
+The control-domain flops see the internal reset only at ``clk_axi`` edges,
+one in two ``clk`` edges. The divider keeps running through the reset, so
+those edges are always there. An internal pulse of L-1 ``clk`` cycles
+contains at least floor((L-1)/2) ``clk_axi`` edges, and it must contain:
+
+=====================================================  =============
+what must clear                                        clk_axi edges
+=====================================================  =============
+clock-gate enables forced open through the ICG latch   1
+reset edge for all control flops                       1
+AXI4-Lite outputs seen low by the master               1
+=====================================================  =============
+
+The second edge sets the AXI4-Lite outputs low, clears ``enable`` and abandons
+a transfer in progress. The master samples on ``clk_axi``, so the third edge is
+the one at which it sees the outputs low before the release.
+
+Three edges need L-1 >= 6, so L >= 7 ``clk`` cycles. The AXI4-Lite master
+counts its reset in whole ``clk_axi`` cycles, and we specify
+**axi_aresetn low for at least 8 clk cycles (4 clk_axi cycles)**. The internal
+control reset is then low for at least 3 ``clk_axi`` edges.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 5:1 rectangle between the load-store unit (north) and the
+L2 controller (south). Utilization is placed standard-cell area plus macro
+area over core area, and the target is 62%.
+
+==========================  =====  ================  ============
+macro                       count  size (um)         area (um2)
+==========================  =====  ================  ============
+``fakeram7_64x256``         18     33.25 x 46.8      28,009.8
+``fakeregfile_128x64``      8      8.36 x 33.6       2,247.2
+total                       26                       30,257.0
+==========================  =====  ================  ============
+
+The 64x256 count is 16 TLB macros and 2 walk-cache macros. At about
+10,000 um2 of standard cells (82,000 cells, estimate) the core area is
+(30,257 + 10,000) / 0.62 = 64,900 um2, and a 5:1 aspect gives about 570 x
+114 um. A 600 x 120 um outline would give 56%. The outline is fixed at RTL freeze
+from the area of the scan netlist.
+
+West to east
+------------
+
+============  ====================================================================
+region        contents
+============  ====================================================================
+west end      AXI slave, control registers, counters, divider, reset synchronisers
+bank 0        four 64x256 macros, two 128x64 macros, bank logic
+bank 1        as bank 0
+centre        walk-cache macros, walk table and miss queue at mid-height, walker
+              bodies, L2 request arbiter, response capture and fill arbiters toward
+              the south edge
+bank 2        as bank 0
+bank 3        as bank 0
+============  ====================================================================
+
+A TLB bank is a 2-by-2 block of 64x256 macros, placed R0 and MY so that their
+pins face a central channel that holds the bank logic and the two
+prefetch-buffer macros. The two macros of a column are stacked with a gap of a
+few microns for taps. Halos are about 2 um. A stack is 2 x 46.8 = 93.6 um of
+the 114 um height, which leaves strips of about 10 um above and below.
+
+Pins
+----
+
+- North: the lookup pins, centred, port 0 west of port 1. The port queues,
+  bank arbiter, request shift registers and response selects sit below them.
+- South: the L2 pins, centred.
+- West: AXI4-Lite, ``clk``, ``clk_axi_phase``, both resets, ``scan_en``,
+  ``test_mode`` and the scan chains. ``clk`` enters at mid-height.
+- East: no pins.
+
+Routing
+-------
+
+Signals route on M1 to M7. The macros block M1 to M4, and over the stacks M6
+is the only horizontal layer (M5 and M7 are vertical). The east-west buses
+therefore run on M6 over the stacks and on M2, M4 and M6 in the strips.
+
+At the cut beside the centre the buses for two banks (request, result and
+fill buses plus control) are about 480 bits. M6 has a 64 nm pitch, which gives
+93.6 / 0.064 = 1,462 tracks over a stack. About 950 of them are usable after
+the M5-to-M7 via stacks of the grid, so the buses take about half. Returning
+only hit, miss and the entry from the banks is what brought the cut down from
+about 630 bits. M6 power straps stay off the stacks. The floorplan is
+global-routed with these buses before RTL freeze.
+
+Power grid and IR
+=================
+
+The grid has:
+
+- M1 and M2 rails on the standard-cell rows,
+- M5 straps over the whole core, which meet the M4 supply pins of the macros,
+- M6 straps outside the macro stacks only, with M5 joined to M7 by via stacks
+  over the stacks,
+- M7 straps that carry the supply pins of the block.
+
+The IR analysis feeds the grid only where the M8 straps of the chip cross M7,
+not along each strap. The limit is 3% per rail (19 mV at 0.63 V). The design
+is flat, so all of it belongs to this level.
+
+=========================  =====  ==============  ==========
+macro                      count  mW each         mW
+=========================  =====  ==============  ==========
+``fakeram7_64x256``        18     3.5 (estimate)  63
+``fakeregfile_128x64``     8      2.0 (estimate)  16
+total                                             79
+=========================  =====  ==============  ==========
+
+The macro figures are estimates at full activity. The standard-cell power
+comes from the activity of the sustained workload run.
+
+Clock distribution
+==================
+
+``clk`` enters at mid-height on the west edge and runs on a trunk along the
+long axis with taps per region. SRAM clock pins hang on the register tree with
+the flops that drive them. The divider gate sits at the west end, and
+``clk_axi`` feeds only the control block beside it.
+
+The insertion delay target is 380 ps on ``clk`` and 450 ps through the
+divider gate. The far banks are about 530 um from the clock pin, and the trunk
+is the closure risk. The estimate to the far banks is 350 to 370 ps.
+Registers at the ports sit near the mean arrival.
+
+Timing budget
+=============
+
+A stage gets about 750 ps of logic and wire at SS.
+
+========================================================  ==========
+item                                                      ps
+========================================================  ==========
+period                                                    952
+setup uncertainty                                         -29
+scan flop clock to QN, its inverter and setup, at SS      -115
+5% OCV on the remaining 808 ps of data path               -38
+5% OCV on the clock branches below the common trunk       -19
+stage budget                                              about 750
+========================================================  ==========
+
+The SRAM views are typical-only, so their delays get a 10% derate and any
+figure that rests on them is an estimate. The 218 ps read becomes 240 ps,
+which leaves about 510 ps in S3 for the compares, parity, way select and the
+wire to the result register. Placed timing must be within 5% of the period
+(48 ps) before routing starts. SLVT stays at or below 28% of cells. Hold is
+checked at SS and FF with 8 ps uncertainty.
+
+Port budgets
+------------
+
+The external delays count from the mean clock arrival, which the port
+registers sit near. Only the OCV share of the insertion delay (5%) comes out
+of the budget, not the whole insertion. The internal shares below are
+estimates from the figures above, with 90 ps clock to output and 25 ps setup.
+
+======================  ===========  ==============  ============  =============
+ports                   clock        external delay  input share   output share
+======================  ===========  ==============  ============  =============
+``lsu0_*``, ``lsu1_*``  ``clk``      380 ps          about 500 ps  about 435 ps
+``l2_*``                ``clk``      430 ps          about 450 ps  about 385 ps
+``axi_*``               ``clk_axi``  950 ps          about 875 ps  about 810 ps
+other ports, func       ``clk``      40% of period
+every port, shift       ``clk``      30% of 10 ns
+======================  ===========  ==============  ============  =============
+
+Modes and scan
+==============
+
+``func`` has ``test_mode`` and ``scan_en`` low. ``shift`` has both high and
+``clk`` at 10 ns. In test mode ``clk_axi`` equals ``clk`` and the resets come
+straight from the ports.
+
+Full scan uses 16 balanced chains, ``scan_in[i]`` to ``scan_out[i]``, stitched
+by the flow. ``scan_out`` is tied to 0 in the RTL. The first stages of the
+reset synchronisers are not scanned. The clock gates inside the units
+(line buffers per beat half, walker state, counters and pipeline registers)
+take ``scan_en`` as test enable.
+
+Stepping B
+==========
+
+When ``fill_threshold`` or more walkers (CTRL[5:4], default 3) hold lines with
+fills pending, each bank gives its slot to fills ahead of lookups and the
+arbiter holds off lookups to that bank. A threshold of 0 gives fills priority
+at all times.
+
+The change is a comparator on the registered pending bits, the per-bank
+priority muxes and two new flops on an existing ``clk_axi`` leaf and scan
+chain. Spare gates lie near the arbiter and the control registers. The ECO is
+a script on the routed database, with its RTL as a patch in eco/. It is proved
+equal to the patched RTL and held to at most 300 added and 1,500 moved cells,
+with macros, pins and clock tree frozen.
+
+Protocol model findings
+=======================
+
+**This section is filled from the Murphi runs.** No results are recorded yet.
+
+Two Murphi models cover miss handling. The message model has two ports, two
+walkers, one bank with a two-way set, two pages, a merge list of one and one
+credit, and treats any message that a state does not expect as an error. The
+pipeline model steps S1 to S5, the miss queue, the walk table and the fill
+slots cycle by cycle with the stalls and bypasses stated above. Both check
+that a walker has one owner, that each answer equals the page table, that no
+page is held twice in a TLB set, and that the design cannot deadlock, fill
+starvation and response-slot starvation included.
