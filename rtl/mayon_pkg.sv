@@ -80,7 +80,7 @@ package mayon_pkg;
     logic [ASID_W-1:0] asid;
     logic [PPN_W-1:0] ppn;
     logic [PERM_W-1:0] perm;
-    logic [3:0] dist;
+    logic [3:0] distance;
     logic [WALKER_ID_W-1:0] walker;
     logic demand;
   } fill_t;

@@ -1,0 +1,2 @@
+rtl/mayon_pkg.sv
+tests/xcheck/xcheck_tb.sv
