@@ -1,0 +1,2169 @@
+`timescale 1ns/1ps
+
+module mayon_tb;
+
+  import mayon_pkg::*;
+  import mayon_ref_pkg::*;
+  import mayon_l2_pkg::*;
+
+  localparam int NUM_WALKERS = 12;
+  localparam int MIN_RESET = 8;         // the specification's minimum for both resets, in clk cycles
+  localparam int RESET_SETTLE = 5;      // rst_n falling until the core outputs hold their reset values
+  localparam int AXI_SETTLE = 7;        // the same for axi_aresetn and the AXI4-Lite outputs
+  localparam int ENABLE_SETTLE = 2;     // CTRL write handshake until acceptance stops
+  localparam int SWEEP_CYCLES = 128;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ROOT_LO = 12'h008;
+  localparam logic [11:0] REG_ROOT_HI = 12'h00C;
+  localparam logic [11:0] REG_COUNTER = 12'h040;
+
+  localparam int CTRL_ENABLE = 0;
+  localparam int CTRL_PREFETCH = 1;
+  localparam int CTRL_WALK_CACHE = 2;
+  localparam int CTRL_FLUSH = 3;
+  localparam int CTRL_PREDICTOR_RESET = 6;
+
+  localparam int STATUS_INIT_DONE = 0;
+  localparam int STATUS_FLUSH_BUSY = 1;
+  localparam int STATUS_IDLE = 2;
+  localparam int STATUS_ROOT_VALID = 3;
+
+  localparam int COUNT_LOOKUPS = 0;
+  localparam int COUNT_TLB_HITS = 1;
+  localparam int COUNT_PB_HITS = 2;
+  localparam int COUNT_MISSES = 3;
+  localparam int COUNT_MERGES = 4;
+  localparam int COUNT_WALKS = 5;
+  localparam int COUNT_WC_HITS = 6;
+  localparam int COUNT_L2_READS = 7;
+  localparam int COUNT_TLB_FILLS = 8;
+  localparam int COUNT_PB_FILLS = 9;
+  localparam int COUNT_PARITY = 10;
+  localparam int COUNT_BACKLOG = 11;
+
+  // ADDRESS SPACE OF THE TESTS
+  localparam logic [15:0] ASID_A = 16'h0011;
+  localparam logic [15:0] ASID_B = 16'h0022;
+  localparam logic [15:0] ASID_C = 16'h0033;
+  localparam logic [35:0] HOT_BASE = 36'h0_0010_0000;
+  localparam logic [35:0] COLD_BASE = 36'h0_0040_0000;
+  localparam int COLD_PAGES = 8192;
+  localparam logic [35:0] FAULT_BASE = 36'h0_0080_0000;
+  localparam logic [35:0] SWEEP_UP_BASE = 36'h0_0100_0000;
+  localparam logic [35:0] SWEEP_DOWN_BASE = 36'h0_0140_0000;
+  localparam logic [35:0] SUPER2_BASE = 36'h0_0200_0000;
+  localparam logic [35:0] SUPER1_BASE = 36'h0_0400_0000;
+  localparam logic [35:0] SUPER0_BASE = {9'h1F0, 27'h0};
+
+  // PORTS
+  logic clk;
+  logic clk_axi_phase;
+  logic rst_n;
+  logic axi_aresetn;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic lsu0_req_valid;
+  logic [35:0] lsu0_req_vpn;
+  logic [15:0] lsu0_req_asid;
+  logic [7:0] lsu0_req_tag;
+  logic lsu0_req_ready;
+  logic lsu0_rsp_valid;
+  logic [7:0] lsu0_rsp_tag;
+  logic [39:0] lsu0_rsp_ppn;
+  logic [6:0] lsu0_rsp_perm;
+  logic [1:0] lsu0_rsp_fault;
+
+  logic lsu1_req_valid;
+  logic [35:0] lsu1_req_vpn;
+  logic [15:0] lsu1_req_asid;
+  logic [7:0] lsu1_req_tag;
+  logic lsu1_req_ready;
+  logic lsu1_rsp_valid;
+  logic [7:0] lsu1_rsp_tag;
+  logic [39:0] lsu1_rsp_ppn;
+  logic [6:0] lsu1_rsp_perm;
+  logic [1:0] lsu1_rsp_fault;
+
+  logic l2_link_up;
+  logic l2_req_valid;
+  logic [45:0] l2_req_addr;
+  logic [3:0] l2_req_id;
+  logic l2_credit;
+  logic l2_rsp_valid;
+  logic [3:0] l2_rsp_id;
+  logic l2_rsp_beat;
+  logic [255:0] l2_rsp_data;
+  logic l2_rsp_error;
+
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  mayon_mmu dut (.*);
+
+  // PORT ARRAYS
+  logic req_valid [2];
+  logic [35:0] req_vpn [2];
+  logic [15:0] req_asid [2];
+  logic [7:0] req_tag [2];
+  logic req_ready [2];
+  logic rsp_valid [2];
+  logic [7:0] rsp_tag [2];
+  xlate_t rsp_value [2];
+
+  assign lsu0_req_valid = req_valid[0];
+  assign lsu0_req_vpn = req_vpn[0];
+  assign lsu0_req_asid = req_asid[0];
+  assign lsu0_req_tag = req_tag[0];
+  assign lsu1_req_valid = req_valid[1];
+  assign lsu1_req_vpn = req_vpn[1];
+  assign lsu1_req_asid = req_asid[1];
+  assign lsu1_req_tag = req_tag[1];
+  assign req_ready[0] = lsu0_req_ready;
+  assign req_ready[1] = lsu1_req_ready;
+  assign rsp_valid[0] = lsu0_rsp_valid;
+  assign rsp_valid[1] = lsu1_rsp_valid;
+  assign rsp_tag[0] = lsu0_rsp_tag;
+  assign rsp_tag[1] = lsu1_rsp_tag;
+  assign rsp_value[0] = '{ppn: lsu0_rsp_ppn, perm: lsu0_rsp_perm, fault: lsu0_rsp_fault};
+  assign rsp_value[1] = '{ppn: lsu1_rsp_ppn, perm: lsu1_rsp_perm, fault: lsu1_rsp_fault};
+
+  // SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit trace = 0;
+  real period_ns = 0.952;
+  longint max_cycles = 400000;
+
+  mayon_ref tables;
+  mayon_l2_model l2;
+
+  // BENCH STATE
+  longint cycle = 0;
+  int errors = 0;
+  bit checks_on = 0;
+  int unsigned random_state = 32'h9E37_79B9;
+
+  typedef struct packed {
+    logic [35:0] vpn;
+    logic [15:0] asid;
+  } lookup_t;
+
+  lookup_t port_queue [2][$];
+  bit head_valid [2];
+  lookup_t head [2];
+  logic [7:0] head_tag [2];
+  bit port_hold [2];
+  int gap_pct [2];
+  logic [7:0] free_tags [2][$];
+  lookup_record pending [2][256];
+  int pending_count [2];
+  longint accepted [2];
+  longint answered [2];
+  longint last_response_cycle = 0;
+  longint ready_low_cycles [2];
+
+  // root and table state as the bench has driven it
+  logic [39:0] root_log [$];
+  longint root_log_cycle [$];
+  bit root_valid_bench = 0;
+  logic [31:0] root_low_staged = '0;
+  logic [39:0] cached_roots [logic [15:0]][$];
+  int unsigned epoch_floor = 0;
+
+  // control state as the bench has driven it
+  bit enable_bench = 0;
+  bit prefetch_bench = 1;
+  bit walk_cache_bench = 1;
+  longint accept_off_after = 0;
+  longint flush_cycle = -100000;
+
+  // resets
+  int core_reset_left = 0;
+  int control_reset_left = 0;
+  bit core_in_reset = 1;
+  bit control_in_reset = 1;
+  longint core_reset_cycle = 0;
+  longint core_release_cycle = -100000;
+  longint control_reset_cycle = 0;
+  longint control_release_cycle = -100000;
+
+  // counters as the bench expects them
+  longint lookups_since_clear = 0;
+  longint l2_reads_at_clear = 0;
+
+  // throughput window
+  bit window_open = 0;
+  longint window_accepts = 0;
+  longint window_first = -1;
+  longint window_last = -1;
+  int window_latency_max = 0;
+  int window_latency_min = 1000;
+  int window_responses = 0;
+
+  // phase of the divided clock
+  bit phase_last = 0;
+  bit axi_edge = 0;
+
+  // AXI master
+  bit write_pending = 0;
+  bit write_active = 0;
+  bit write_aborted = 0;
+  bit write_aw_done = 0;
+  bit write_w_done = 0;
+  bit write_effect_done = 0;
+  int write_w_delay = 0;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  bit read_at_core_release = 0;
+  bit read_pending = 0;
+  bit read_active = 0;
+  bit read_aborted = 0;
+  bit read_ar_done = 0;
+  logic [11:0] read_address;
+  logic [31:0] read_result;
+  int axi_stall_pct = 0;
+  longint axi_writes = 0;
+  longint axi_reads = 0;
+  logic [47:0] axi_outputs_last;
+
+  // traffic generator
+  bit traffic_on [2];
+  logic [15:0] traffic_asid = ASID_A;
+  int hit_pct [2];
+  int fault_pct = 0;
+  int repeat_pct = 0;
+  logic [3:0] port_banks [2];
+  logic [35:0] hot_by_bank [4][$];
+  logic [35:0] fault_pages [$];
+  logic [35:0] recent_pages [$];
+  int cold_next [4];
+  int cold_limit = COLD_PAGES / 4;
+
+  // directed answers, keyed by {asid, vpn}
+  xlate_t strict_answer [logic [51:0]];
+  xlate_t last_answer [logic [51:0]];
+
+  // MESSAGES
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE cycle %0d: %s", cycle, text);
+  endfunction
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator so that a seed gives the same
+  // stimulus under every simulator seed, as the port-trace comparison needs.
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % unsigned'(high - low + 1));
+  endfunction
+
+  // PAGE CONTENTS
+  function automatic logic [39:0] page_ppn(logic [35:0] vpn, int flavour);
+    return {flavour[3:0], vpn} ^ 40'h00_0A5C_0000;
+  endfunction
+
+  function automatic logic [6:0] page_perm(logic [35:0] vpn);
+    logic [6:0] perm;
+    perm[PERM_R] = 1'b1;
+    perm[PERM_W_BIT] = vpn[5];
+    perm[PERM_X] = vpn[6];
+    perm[PERM_U] = vpn[7];
+    perm[PERM_G] = 1'b0;
+    perm[PERM_A] = 1'b1;
+    perm[PERM_D] = vpn[8] | vpn[5];
+    return perm;
+  endfunction
+
+  function automatic void map_range(logic [39:0] root, logic [35:0] base, int count, int flavour);
+    for (int i = 0; i < count; i++)
+      tables.map_page(root, base + 36'(i), page_ppn(base + 36'(i), flavour), page_perm(base + 36'(i)));
+  endfunction
+
+  // ROOT HISTORY
+  function automatic void root_commit(logic [39:0] value);
+    root_log.push_back(value);
+    root_log_cycle.push_back(cycle);
+    root_valid_bench = 1;
+  endfunction
+
+  function automatic void add_cached_root(logic [15:0] asid, logic [39:0] value);
+    if (cached_roots.exists(asid))
+      foreach (cached_roots[asid][i])
+        if (cached_roots[asid][i] == value)
+          return;
+    cached_roots[asid].push_back(value);
+  endfunction
+
+  // Called only where the MMU holds no translation from before (after a
+  // completed flush or a core reset with no lookup in flight).
+  function automatic void reference_flushed();
+    cached_roots.delete();
+    epoch_floor = tables.epoch;
+  endfunction
+
+  // ACCEPTANCE
+  function automatic void accept(int port);
+    lookup_record record;
+    logic [7:0] tag;
+    tag = head_tag[port];
+    if (pending[port][tag] != null)
+      fail($sformatf("port %0d tag %02h accepted twice", port, tag));
+    record = new();
+    record.vpn = head[port].vpn;
+    record.asid = head[port].asid;
+    record.accept_cycle = cycle;
+    record.epoch_low = epoch_floor;
+    record.root_index = root_log.size() - 1;
+    // A ROOT commit travels a few cycles into the core domain, so the
+    // previous root stays legal for lookups accepted just after it.
+    while (record.root_index > 0 && cycle - root_log_cycle[record.root_index] < 16)
+      record.root_index--;
+    if (record.root_index < 0)
+      record.root_index = 0;
+    if (cached_roots.exists(record.asid))
+      record.roots = cached_roots[record.asid];
+
+    if (core_in_reset || cycle < core_reset_cycle + RESET_SETTLE) begin
+      if (cycle > core_reset_cycle + RESET_SETTLE)
+        fail($sformatf("port %0d accepted tag %02h with rst_n low", port, tag));
+      record.zombie = 1;
+      record.zombie_until = core_reset_cycle + RESET_SETTLE;
+    end else begin
+      if (!root_valid_bench)
+        fail($sformatf("port %0d accepted tag %02h before a ROOT was written after core reset", port, tag));
+      if (cycle < core_release_cycle + SWEEP_CYCLES)
+        fail($sformatf("port %0d accepted tag %02h during the init sweep", port, tag));
+      if (!enable_bench && cycle > accept_off_after)
+        fail($sformatf("port %0d accepted tag %02h with CTRL.enable clear", port, tag));
+      if (cycle > flush_cycle + ENABLE_SETTLE && cycle <= flush_cycle + ENABLE_SETTLE + SWEEP_CYCLES)
+        fail($sformatf("port %0d accepted tag %02h during a flush", port, tag));
+      lookups_since_clear++;
+    end
+
+    if (window_open) begin
+      record.window = 1;
+      window_accepts++;
+      if (window_first < 0)
+        window_first = cycle;
+      window_last = cycle;
+    end
+
+    if (pending_count[0] + pending_count[1] == 0)
+      last_response_cycle = cycle;
+    pending[port][tag] = record;
+    pending_count[port]++;
+    accepted[port]++;
+    head_valid[port] = 0;
+  endfunction
+
+  // RESPONSES
+  function automatic void check_response(int port);
+    lookup_record record;
+    logic [7:0] tag;
+    logic [39:0] roots [$];
+    logic [39:0] global_roots [$];
+    string expected;
+    int latency;
+    tag = rsp_tag[port];
+    record = pending[port][tag];
+    if (record == null) begin
+      fail($sformatf("port %0d response for tag %02h with none outstanding (%s)",
+                     port, tag, xlate_text(rsp_value[port])));
+      return;
+    end
+    if (record.zombie && cycle > record.zombie_until) begin
+      fail($sformatf("port %0d response for tag %02h that a core reset removed", port, tag));
+      return;
+    end
+
+    roots = record.roots;
+    for (int i = record.root_index; i < root_log.size(); i++) begin
+      bit seen;
+      seen = 0;
+      foreach (roots[j])
+        if (roots[j] == root_log[i])
+          seen = 1;
+      if (!seen)
+        roots.push_back(root_log[i]);
+    end
+    foreach (cached_roots[asid])
+      foreach (cached_roots[asid][i])
+        global_roots.push_back(cached_roots[asid][i]);
+    if (!tables.legal(record.vpn, roots, global_roots, record.epoch_low, tables.epoch,
+                      rsp_value[port], expected))
+      fail($sformatf("port %0d tag %02h vpn %09h asid %04h accepted in cycle %0d: got {%s}, legal:%s",
+                     port, tag, record.vpn, record.asid, record.accept_cycle,
+                     xlate_text(rsp_value[port]), expected));
+    if (strict_answer.exists({record.asid, record.vpn}) &&
+        strict_answer[{record.asid, record.vpn}] != rsp_value[port])
+      fail($sformatf("port %0d tag %02h vpn %09h asid %04h: got {%s}, directed answer {%s}",
+                     port, tag, record.vpn, record.asid, xlate_text(rsp_value[port]),
+                     xlate_text(strict_answer[{record.asid, record.vpn}])));
+    last_answer[{record.asid, record.vpn}] = rsp_value[port];
+    if (!record.zombie)
+      for (int i = record.root_index; i < root_log.size(); i++)
+        add_cached_root(record.asid, root_log[i]);
+
+    latency = int'(cycle - record.accept_cycle);
+    if (record.window) begin
+      window_responses++;
+      if (latency > window_latency_max)
+        window_latency_max = latency;
+      if (latency < window_latency_min)
+        window_latency_min = latency;
+    end
+
+    pending[port][tag] = null;
+    pending_count[port]--;
+    answered[port]++;
+    free_tags[port].push_back(tag);
+    last_response_cycle = cycle;
+  endfunction
+
+  function automatic void retire_zombies();
+    for (int port = 0; port < 2; port++)
+      for (int tag = 0; tag < 256; tag++)
+        if (pending[port][tag] != null && pending[port][tag].zombie &&
+            cycle > pending[port][tag].zombie_until) begin
+          pending[port][tag] = null;
+          pending_count[port]--;
+          free_tags[port].push_back(8'(tag));
+        end
+  endfunction
+
+  // TRAFFIC
+  function automatic int pick_bank(int port);
+    int banks [$];
+    for (int b = 0; b < 4; b++)
+      if (port_banks[port][b])
+        banks.push_back(b);
+    return banks[random_range(0, banks.size() - 1)];
+  endfunction
+
+  function automatic logic [35:0] cold_page(int bank);
+    logic [35:0] vpn;
+    vpn = COLD_BASE + 36'(4 * cold_next[bank] + bank);
+    cold_next[bank] = (cold_next[bank] + 1) % cold_limit;
+    return vpn;
+  endfunction
+
+  function automatic void generate_lookup(int port);
+    lookup_t item;
+    int roll;
+    int bank;
+    bank = pick_bank(port);
+    roll = random_range(0, 99);
+    item.asid = traffic_asid;
+    if (roll < hit_pct[port] && hot_by_bank[bank].size() > 0) begin
+      item.vpn = hot_by_bank[bank][random_range(0, hot_by_bank[bank].size() - 1)];
+    end else if (roll < hit_pct[port] + fault_pct && fault_pages.size() > 0) begin
+      item.vpn = fault_pages[random_range(0, fault_pages.size() - 1)];
+    end else if (roll < hit_pct[port] + fault_pct + repeat_pct && recent_pages.size() > 0) begin
+      item.vpn = recent_pages[random_range(0, recent_pages.size() - 1)];
+    end else begin
+      item.vpn = cold_page(bank);
+      recent_pages.push_back(item.vpn);
+      if (recent_pages.size() > 8)
+        void'(recent_pages.pop_front());
+    end
+    port_queue[port].push_back(item);
+  endfunction
+
+  // DRIVE, a quarter period after the rising edge
+  function automatic void drive();
+    // divided clock phase
+    phase_last = clk_axi_phase;
+    clk_axi_phase = !clk_axi_phase;
+
+    // resets
+    if (core_reset_left > 0) begin
+      if (rst_n)
+        core_reset_assert();
+      rst_n = 0;
+      core_reset_left--;
+    end else if (!rst_n) begin
+      rst_n = 1;
+      core_in_reset = 0;
+      core_release_cycle = cycle;
+      if (read_at_core_release && !read_pending && !read_active) begin
+        read_address = REG_STATUS;
+        read_aborted = 0;
+        read_pending = 1;
+      end
+      read_at_core_release = 0;
+      lookups_since_clear = 0;
+      l2_reads_at_clear = l2.requests;
+    end
+    if (control_reset_left > 0) begin
+      if (axi_aresetn)
+        control_reset_assert();
+      axi_aresetn = 0;
+      control_reset_left--;
+    end else if (!axi_aresetn) begin
+      axi_aresetn = 1;
+      control_in_reset = 0;
+      control_release_cycle = cycle;
+    end
+
+    // lookup ports
+    for (int port = 0; port < 2; port++) begin
+      if (traffic_on[port] && port_queue[port].size() == 0)
+        generate_lookup(port);
+      if (!head_valid[port] && !port_hold[port] && port_queue[port].size() > 0 &&
+          free_tags[port].size() > 0 && random_range(0, 99) >= gap_pct[port]) begin
+        int pick;
+        pick = random_range(0, free_tags[port].size() - 1);
+        head_tag[port] = free_tags[port][pick];
+        free_tags[port].delete(pick);
+        head[port] = port_queue[port].pop_front();
+        head_valid[port] = 1;
+      end
+      req_valid[port] = head_valid[port];
+      req_vpn[port] = head_valid[port] ? head[port].vpn : 36'(random32());
+      req_asid[port] = head_valid[port] ? head[port].asid : 16'(random32());
+      req_tag[port] = head_valid[port] ? head_tag[port] : 8'(random32());
+    end
+
+    // L2
+    l2.drive(l2_link_up, cycle);
+    l2_credit = l2.credit;
+    l2_rsp_valid = l2.rsp_valid;
+    l2_rsp_id = l2.rsp_id;
+    l2_rsp_beat = l2.rsp_beat;
+    l2_rsp_data = l2.rsp_data;
+    l2_rsp_error = l2.rsp_error;
+
+    drive_axi();
+  endfunction
+
+  function automatic void core_reset_assert();
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    root_valid_bench = 0;
+    reference_flushed();
+    for (int port = 0; port < 2; port++)
+      for (int tag = 0; tag < 256; tag++)
+        if (pending[port][tag] != null && !pending[port][tag].zombie) begin
+          pending[port][tag].zombie = 1;
+          pending[port][tag].zombie_until = cycle + RESET_SETTLE;
+        end
+  endfunction
+
+  function automatic void control_reset_assert();
+    control_in_reset = 1;
+    control_reset_cycle = cycle;
+    enable_bench = 0;
+    prefetch_bench = 1;
+    walk_cache_bench = 1;
+    accept_off_after = cycle + AXI_SETTLE + ENABLE_SETTLE;
+    root_low_staged = '0;
+    if (write_pending || write_active)
+      write_aborted = 1;
+    if (read_pending || read_active)
+      read_aborted = 1;
+    write_pending = 0;
+    write_active = 0;
+    read_pending = 0;
+    read_active = 0;
+  endfunction
+
+  function automatic void drive_axi();
+    if (!axi_aresetn) begin
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 0;
+      axi_rready = 0;
+      return;
+    end
+
+    if (write_pending && !write_active) begin
+      write_pending = 0;
+      write_active = 1;
+      write_aw_done = 0;
+      write_w_done = 0;
+      write_effect_done = 0;
+      axi_awvalid = 1;
+      axi_awaddr = write_address;
+      axi_wdata = write_data;
+      axi_wstrb = write_strobe;
+      axi_wvalid = (write_w_delay == 0);
+    end else if (write_active) begin
+      if (write_aw_done)
+        axi_awvalid = 0;
+      if (write_w_done)
+        axi_wvalid = 0;
+      else if (write_w_delay > 0)
+        write_w_delay--;
+      else
+        axi_wvalid = 1;
+    end
+
+    if (read_pending && !read_active) begin
+      read_pending = 0;
+      read_active = 1;
+      read_ar_done = 0;
+      axi_arvalid = 1;
+      axi_araddr = read_address;
+    end else if (read_active && read_ar_done) begin
+      axi_arvalid = 0;
+    end
+
+    // ready changes only after an edge of the divided clock
+    if (phase_last == 0) begin
+      axi_bready = random_range(0, 99) >= axi_stall_pct;
+      axi_rready = random_range(0, 99) >= axi_stall_pct;
+    end
+  endfunction
+
+  // SAMPLE, a quarter period before the rising edge
+  function automatic void sample();
+    logic [47:0] axi_outputs;
+
+    if (trace)
+      print_trace();
+
+    // judge nothing before the first reset has acted
+    if (!checks_on)
+      return;
+
+    for (int port = 0; port < 2; port++) begin
+      if (req_valid[port] && req_ready[port])
+        accept(port);
+      if (rsp_valid[port])
+        check_response(port);
+      if (req_valid[port] && !req_ready[port])
+        ready_low_cycles[port]++;
+    end
+    retire_zombies();
+
+    l2.sample(l2_link_up, l2_req_valid, l2_req_addr, l2_req_id, cycle);
+
+    // port rules around resets
+    if (checks_on && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
+      if (lsu0_req_ready || lsu1_req_ready)
+        fail("lookup port ready while rst_n is low");
+      if (lsu0_rsp_valid || lsu1_rsp_valid)
+        fail("lookup response while rst_n is low");
+      if (l2_link_up || l2_req_valid)
+        fail("l2_link_up or l2_req_valid while rst_n is low");
+    end
+    if (checks_on && control_in_reset && cycle > control_reset_cycle + AXI_SETTLE) begin
+      if (axi_awready || axi_wready || axi_arready)
+        fail("AXI4-Lite ready while axi_aresetn is low");
+      if (axi_bvalid || axi_rvalid)
+        fail("AXI4-Lite response while axi_aresetn is low");
+    end
+
+    // The slave runs on clk_axi, so its outputs may move only at an edge of it.
+    axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid,
+                   axi_rresp, axi_rdata, 7'b0};
+    if (checks_on && axi_outputs != axi_outputs_last && !axi_edge &&
+        cycle > control_reset_cycle + AXI_SETTLE + 2 &&
+        cycle > control_release_cycle + AXI_SETTLE + 2)
+      fail("AXI4-Lite output changed between edges of clk_axi");
+    axi_outputs_last = axi_outputs;
+
+    // this edge is one of clk_axi when the phase was high a cycle ago
+    axi_edge = phase_last;
+    if (axi_edge)
+      sample_axi();
+
+    if (checks_on && cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (checks_on && pending_count[0] + pending_count[1] > 0 && cycle - last_response_cycle > 20000) begin
+      fail("watchdog: no lookup response for 20000 cycles");
+      dump_pending();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    // a lookup that waits this long has lost its response
+    if (checks_on && cycle % 256 == 0)
+      for (int port = 0; port < 2; port++)
+        for (int tag = 0; tag < 256; tag++)
+          if (pending[port][tag] != null && !pending[port][tag].zombie && !pending[port][tag].overdue &&
+              cycle - pending[port][tag].accept_cycle > 8000) begin
+            pending[port][tag].overdue = 1;
+            fail($sformatf("port %0d tag %02h vpn %09h accepted in cycle %0d has no response after 8000 cycles",
+                           port, tag, pending[port][tag].vpn, pending[port][tag].accept_cycle));
+          end
+
+    if (l2.errors > 0) begin
+      errors += l2.errors;
+      l2.errors = 0;
+      if (errors >= 20) begin
+        $display("BENCH FAIL: %0d errors, stopping", errors);
+        $finish;
+      end
+    end
+  endfunction
+
+  function automatic void sample_axi();
+    if (!axi_aresetn || control_in_reset) begin
+      if (axi_bvalid || axi_rvalid)
+        if (cycle > control_reset_cycle + AXI_SETTLE)
+          fail("AXI4-Lite response during control reset");
+      return;
+    end
+
+    if (write_active && axi_awvalid && axi_awready)
+      write_aw_done = 1;
+    if (write_active && axi_wvalid && axi_wready)
+      write_w_done = 1;
+    if (write_active && write_aw_done && write_w_done && !write_effect_done) begin
+      write_effect_done = 1;
+      write_taken(write_address, write_data);
+    end
+    if (axi_bvalid && axi_bready) begin
+      if (!write_active || !write_effect_done) begin
+        if (cycle > control_reset_cycle + AXI_SETTLE)
+          fail("AXI4-Lite write response with no write taken");
+      end else begin
+        if (axi_bresp != 2'b00)
+          fail($sformatf("AXI4-Lite write to %03h answered %0d", write_address, axi_bresp));
+        write_active = 0;
+        axi_writes++;
+      end
+    end
+
+    if (read_active && axi_arvalid && axi_arready)
+      read_ar_done = 1;
+    if (axi_rvalid && axi_rready) begin
+      if (!read_active || !read_ar_done) begin
+        if (cycle > control_reset_cycle + AXI_SETTLE)
+          fail("AXI4-Lite read response with no read taken");
+      end else begin
+        if (axi_rresp != 2'b00)
+          fail($sformatf("AXI4-Lite read of %03h answered %0d", read_address, axi_rresp));
+        read_result = axi_rdata;
+        read_active = 0;
+        axi_reads++;
+      end
+    end
+  endfunction
+
+  // side effects of a register write, at the edge that takes AW and W
+  function automatic void write_taken(logic [11:0] address, logic [31:0] data);
+    case (address)
+      REG_CTRL: begin
+        if (enable_bench && !data[CTRL_ENABLE])
+          accept_off_after = cycle + ENABLE_SETTLE;
+        enable_bench = data[CTRL_ENABLE];
+        prefetch_bench = data[CTRL_PREFETCH];
+        walk_cache_bench = data[CTRL_WALK_CACHE];
+        if (data[CTRL_FLUSH])
+          flush_cycle = cycle;
+      end
+      REG_ROOT_LO: root_low_staged = data;
+      REG_ROOT_HI: begin
+        if (!core_in_reset && cycle > core_reset_cycle + RESET_SETTLE &&
+            cycle > core_release_cycle + RESET_SETTLE)
+          root_commit({data[7:0], root_low_staged});
+      end
+      default: begin
+        if (address >= REG_COUNTER && address < REG_COUNTER + 12'd48 && address[1:0] == 2'b00) begin
+          if (address == REG_COUNTER + 4 * COUNT_LOOKUPS)
+            lookups_since_clear = 0;
+          if (address == REG_COUNTER + 4 * COUNT_L2_READS)
+            l2_reads_at_clear = l2.requests;
+        end
+      end
+    endcase
+  endfunction
+
+  // TRACE
+  function automatic void print_trace();
+    $display("T %0d %b%b%b%b%b | %b %h %h %h %b | %b %h %h %h %h | %b %h %h %h %b | %b %h %h %h %h | %b %b %h %h %b %b %h %b %h %b | %b%b %h %b%b %h %h %b%b %h %b%b %h %b%b %h %h",
+             cycle, rst_n, axi_aresetn, clk_axi_phase, scan_en, test_mode,
+             lsu0_req_valid, lsu0_req_vpn, lsu0_req_asid, lsu0_req_tag, lsu0_req_ready,
+             lsu0_rsp_valid, lsu0_rsp_tag, lsu0_rsp_ppn, lsu0_rsp_perm, lsu0_rsp_fault,
+             lsu1_req_valid, lsu1_req_vpn, lsu1_req_asid, lsu1_req_tag, lsu1_req_ready,
+             lsu1_rsp_valid, lsu1_rsp_tag, lsu1_rsp_ppn, lsu1_rsp_perm, lsu1_rsp_fault,
+             l2_link_up, l2_req_valid, l2_req_addr, l2_req_id, l2_credit,
+             l2_rsp_valid, l2_rsp_id, l2_rsp_beat, l2_rsp_data, l2_rsp_error,
+             axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb,
+             axi_bvalid, axi_bready, axi_bresp, axi_arvalid, axi_arready, axi_araddr,
+             axi_rvalid, axi_rready, axi_rdata, axi_rresp);
+  endfunction
+
+  function automatic void dump_pending();
+    int shown;
+    shown = 0;
+    for (int port = 0; port < 2; port++)
+      for (int tag = 0; tag < 256; tag++)
+        if (pending[port][tag] != null && shown < 16) begin
+          $display("  outstanding: port %0d tag %02h vpn %09h asid %04h accepted in cycle %0d%s",
+                   port, tag, pending[port][tag].vpn, pending[port][tag].asid,
+                   pending[port][tag].accept_cycle, pending[port][tag].zombie ? " (reset)" : "");
+          shown++;
+        end
+    $display("  L2 lines in service %0d, credits held %0d, requests %0d",
+             l2.in_service(), l2.credits_held, l2.requests);
+  endfunction
+
+  // CLOCK AND CYCLE LOOP
+  initial begin
+    clk = 0;
+    clk_axi_phase = 0;
+    rst_n = 0;
+    axi_aresetn = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    axi_awvalid = 0;
+    axi_awaddr = '0;
+    axi_wvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_araddr = '0;
+    axi_rready = 0;
+    l2_credit = 0;
+    l2_rsp_valid = 0;
+    l2_rsp_id = '0;
+    l2_rsp_beat = 0;
+    l2_rsp_data = '0;
+    l2_rsp_error = 0;
+    for (int port = 0; port < 2; port++) begin
+      req_valid[port] = 0;
+      req_vpn[port] = '0;
+      req_asid[port] = '0;
+      req_tag[port] = '0;
+      head_valid[port] = 0;
+      port_hold[port] = 0;
+      gap_pct[port] = 0;
+      traffic_on[port] = 0;
+      pending_count[port] = 0;
+      accepted[port] = 0;
+      answered[port] = 0;
+      ready_low_cycles[port] = 0;
+      port_banks[port] = 4'hF;
+      hit_pct[port] = 80;
+      free_tags[port].delete();
+      for (int tag = 0; tag < 256; tag++) begin
+        free_tags[port].push_back(8'(tag));
+        pending[port][tag] = null;
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      cold_next[b] = 0;
+    axi_outputs_last = '0;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    trace = $test$plusargs("trace");
+    random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0)
+      random_state = 1;
+
+    tables = new();
+    l2 = new(tables, seed * 32'h85EB_CA6B + 32'h1);
+    l2.num_walkers = NUM_WALKERS;
+    void'($value$plusargs("l2_buffers=%d", l2.buffers));
+    void'($value$plusargs("l2_latency_min=%d", l2.latency_min));
+    void'($value$plusargs("l2_latency_max=%d", l2.latency_max));
+    void'($value$plusargs("l2_credit_gap=%d", l2.credit_gap_max));
+    l2.noise = $test$plusargs("l2_noise");
+
+    fork
+      forever #(period_ns / 2.0) clk = !clk;
+      forever begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        drive();
+        #(period_ns / 2.0);
+        sample();
+        cycle++;
+      end
+      run_test();
+    join_none
+  end
+
+  // SEQUENCER HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic axi_write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int waited;
+    waited = 0;
+    while (write_pending || write_active) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail("AXI4-Lite write channel stuck");
+        return;
+      end
+    end
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_w_delay = random_range(0, 3) == 0 ? random_range(1, 4) : 0;
+    write_aborted = 0;
+    write_pending = 1;
+  endtask
+
+  task automatic axi_write_wait();
+    int waited;
+    waited = 0;
+    while (write_pending || write_active) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("AXI4-Lite write to %03h never answered", write_address));
+        write_active = 0;
+        write_pending = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    axi_write_start(address, data, strobe);
+    axi_write_wait();
+  endtask
+
+  task automatic axi_read_start(logic [11:0] address);
+    int waited;
+    waited = 0;
+    while (read_pending || read_active) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail("AXI4-Lite read channel stuck");
+        return;
+      end
+    end
+    read_address = address;
+    read_aborted = 0;
+    read_pending = 1;
+  endtask
+
+  task automatic axi_read_wait(output logic [31:0] data);
+    int waited;
+    waited = 0;
+    while (read_pending || read_active) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("AXI4-Lite read of %03h never answered", read_address));
+        read_active = 0;
+        read_pending = 0;
+        break;
+      end
+    end
+    data = read_result;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    axi_read_start(address);
+    axi_read_wait(data);
+  endtask
+
+  task automatic axi_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                     what, address, data, value, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    axi_read(REG_STATUS, data);
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int timeout, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(data);
+      if (data[bit_index] == value)
+        return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0d cycles (STATUS %08h)",
+                       what, bit_index, value, timeout, data));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_ctrl(bit enable, bit prefetch = 1, bit walk_cache = 1, bit flush = 0,
+                            bit predictor_reset = 0);
+    logic [31:0] data;
+    data = '0;
+    data[CTRL_ENABLE] = enable;
+    data[CTRL_PREFETCH] = prefetch;
+    data[CTRL_WALK_CACHE] = walk_cache;
+    data[CTRL_FLUSH] = flush;
+    data[CTRL_PREDICTOR_RESET] = predictor_reset;
+    axi_write(REG_CTRL, data);
+  endtask
+
+  task automatic write_root(logic [39:0] root);
+    axi_write(REG_ROOT_LO, root[31:0]);
+    axi_write(REG_ROOT_HI, {24'b0, root[39:32]});
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_left = length;
+    wait_cycles(length + 2);
+  endtask
+
+  task automatic control_reset(int length);
+    control_reset_left = length;
+    wait_cycles(length + 2);
+  endtask
+
+  task automatic wait_init_done();
+    wait_status(STATUS_INIT_DONE, 1, 2000, "init sweep");
+  endtask
+
+  task automatic lookup(int port, logic [35:0] vpn, logic [15:0] asid = ASID_A);
+    lookup_t item;
+    item.vpn = vpn;
+    item.asid = asid;
+    port_queue[port].push_back(item);
+  endtask
+
+  task automatic wait_drained(int timeout = 30000, string what = "drain");
+    longint start;
+    start = cycle;
+    while (port_queue[0].size() + port_queue[1].size() > 0 || head_valid[0] || head_valid[1] ||
+           pending_count[0] + pending_count[1] > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: lookups still outstanding after %0d cycles", what, timeout));
+        dump_pending();
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+  endtask
+
+  task automatic wait_idle(string what = "idle");
+    wait_drained(30000, what);
+    while (l2.in_service() > 0)
+      @(posedge clk);
+    wait_cycles(20);
+    wait_status(STATUS_IDLE, 1, 500, what);
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < 12; i++)
+      axi_write(REG_COUNTER + 12'(4 * i), 32'h0);
+    lookups_since_clear = 0;
+    l2_reads_at_clear = l2.requests;
+  endtask
+
+  task automatic read_counters(output logic [31:0] counts [12]);
+    for (int i = 0; i < 12; i++)
+      axi_read(REG_COUNTER + 12'(4 * i), counts[i]);
+  endtask
+
+  // The counters must add up once the MMU is idle: every lookup is a TLB
+  // hit, a prefetch hit or a miss, and every miss starts a walk or merges.
+  task automatic check_counters(string what);
+    logic [31:0] counts [12];
+    read_counters(counts);
+    if (counts[COUNT_LOOKUPS] != 32'(lookups_since_clear))
+      fail($sformatf("%s: lookup counter %0d, bench accepted %0d", what, counts[COUNT_LOOKUPS],
+                     lookups_since_clear));
+    if (counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS] + counts[COUNT_MISSES] != counts[COUNT_LOOKUPS])
+      fail($sformatf("%s: hits %0d + prefetch hits %0d + misses %0d differ from lookups %0d", what,
+                     counts[COUNT_TLB_HITS], counts[COUNT_PB_HITS], counts[COUNT_MISSES],
+                     counts[COUNT_LOOKUPS]));
+    if (counts[COUNT_MERGES] + counts[COUNT_WALKS] != counts[COUNT_MISSES])
+      fail($sformatf("%s: merges %0d + walks %0d differ from misses %0d", what,
+                     counts[COUNT_MERGES], counts[COUNT_WALKS], counts[COUNT_MISSES]));
+    if (counts[COUNT_L2_READS] != 32'(l2.requests - l2_reads_at_clear))
+      fail($sformatf("%s: L2 read counter %0d, bench served %0d", what, counts[COUNT_L2_READS],
+                     l2.requests - l2_reads_at_clear));
+    if (counts[COUNT_TLB_FILLS] > counts[COUNT_WALKS])
+      fail($sformatf("%s: TLB fills %0d exceed walks %0d", what, counts[COUNT_TLB_FILLS],
+                     counts[COUNT_WALKS]));
+    if (counts[COUNT_WC_HITS] > 2 * counts[COUNT_WALKS])
+      fail($sformatf("%s: walk-cache hits %0d exceed two per walk (%0d walks)", what,
+                     counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
+    if (counts[COUNT_PARITY] != 0)
+      fail($sformatf("%s: %0d parity errors without injection", what, counts[COUNT_PARITY]));
+    note($sformatf("%s counters: lookups %0d tlb %0d pb %0d miss %0d merge %0d walk %0d wc %0d l2 %0d tlbfill %0d pbfill %0d backlog %0d",
+                   what, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
+                   counts[6], counts[7], counts[8], counts[9], counts[11]));
+  endtask
+
+  task automatic bring_up(logic [39:0] root, bit prefetch = 1);
+    core_reset_left = MIN_RESET;
+    control_reset_left = MIN_RESET;
+    wait_cycles(MIN_RESET + 4);
+    checks_on = 1;
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after reset");
+    write_root(root);
+    write_ctrl(1, prefetch, 1);
+  endtask
+
+  // warm pages into the TLB with prefetch off, then let the fills drain
+  task automatic warm(logic [35:0] pages [$], logic [15:0] asid = ASID_A);
+    foreach (pages[i])
+      lookup(i % 2, pages[i], asid);
+    wait_idle("warm-up");
+  endtask
+
+  task automatic finish_bench();
+    stop_traffic();
+    wait_drained(30000, "final drain");
+    wait_cycles(50);
+    if (l2.errors > 0)
+      errors += l2.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("SUMMARY test %s seed %0d: cycles %0d, lookups %0d/%0d answered %0d/%0d, L2 reads %0d, AXI writes %0d reads %0d, errors %0d",
+             test_name, seed, cycle, accepted[0], accepted[1], answered[0], answered[1],
+             l2.requests, axi_writes, axi_reads, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // TESTS
+  logic [39:0] root_a;
+  logic [39:0] root_b;
+
+  task automatic build_common(int hot_pages = 256);
+    root_a = 40'h12_0000_0100;
+    map_range(root_a, HOT_BASE, hot_pages, 1);
+    map_range(root_a, COLD_BASE, COLD_PAGES, 1);
+  endtask
+
+  task automatic make_hot(int count);
+    logic [35:0] pages [$];
+    for (int b = 0; b < 4; b++)
+      hot_by_bank[b].delete();
+    for (int i = 0; i < count; i++) begin
+      pages.push_back(HOT_BASE + 36'(i));
+      hot_by_bank[i % 4].push_back(HOT_BASE + 36'(i));
+    end
+    warm(pages);
+  endtask
+
+  task automatic probe(int port, logic [35:0] vpn, logic [15:0] asid = ASID_A);
+    lookup(port, vpn, asid);
+    wait_drained(20000, "probe");
+  endtask
+
+  task automatic run_traffic(int cycles, int gap0 = 0, int gap1 = 0);
+    gap_pct[0] = gap0;
+    gap_pct[1] = gap1;
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    wait_cycles(cycles);
+  endtask
+
+  // background register traffic while lookups run
+  bit axi_background = 0;
+
+  task automatic axi_background_loop();
+    logic [31:0] data;
+    while (axi_background) begin
+      axi_read(REG_STATUS, data);
+      if (data[STATUS_FLUSH_BUSY] && !axi_background)
+        break;
+      axi_read(REG_COUNTER + 12'(4 * random_range(0, 11)), data);
+      wait_cycles(random_range(0, 20));
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint start_accepts;
+    longint start_cycle;
+    longint lost;
+    real rate;
+    logic [31:0] totals [12];
+    
+    longint fills;
+    longint misses;
+
+    build_common();
+    bring_up(root_a, 0);
+    make_hot(256);
+    clear_counters();
+
+    // two hits a cycle, each port on its own pair of banks
+    window_open = 1;
+    for (int k = 0; k < 2048; k++) begin
+      lookup(0, hot_by_bank[k % 2][random_range(0, 63)]);
+      lookup(1, hot_by_bank[2 + (k % 2)][random_range(0, 63)]);
+    end
+    while (port_queue[0].size() + port_queue[1].size() > 0 || head_valid[0] || head_valid[1])
+      @(posedge clk);
+    window_open = 0;
+    wait_drained(5000, "hit window");
+    rate = real'(window_accepts) / real'(window_last - window_first + 1);
+    $display("FIGURE hit_lookups_per_cycle %0.3f", rate);
+    $display("FIGURE hit_latency_cycles %0d", window_latency_max);
+    if (window_accepts != 4096 || rate < 2.0)
+      fail($sformatf("hit window: %0d lookups in %0d cycles", window_accepts, window_last - window_first + 1));
+    if (window_latency_max != 5 || window_latency_min != 5)
+      fail($sformatf("hit window: latency %0d to %0d cycles, expected 5", window_latency_min, window_latency_max));
+    wait_idle("hit window");
+    read_counters(totals);
+    if (totals[COUNT_TLB_HITS] != 4096 || totals[COUNT_MISSES] != 0)
+      fail($sformatf("hit window: %0d TLB hits and %0d misses, expected 4096 and 0",
+                     totals[COUNT_TLB_HITS], totals[COUNT_MISSES]));
+    check_counters("hit window");
+
+    // slots lost to fills with both ports at full rate
+    write_ctrl(1, 1, 1);
+    clear_counters();
+    port_banks[0] = 4'b0011;
+    port_banks[1] = 4'b1100;
+    hit_pct[0] = 94;
+    hit_pct[1] = 100;
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    wait_cycles(50);
+    start_accepts = accepted[0] + accepted[1];
+    start_cycle = cycle;
+    wait_cycles(3000);
+    lost = 2 * (cycle - start_cycle) - (accepted[0] + accepted[1] - start_accepts);
+    stop_traffic();
+    wait_idle("fill slots");
+    read_counters(totals);
+    fills = totals[COUNT_TLB_FILLS] + totals[COUNT_PB_FILLS];
+    misses = totals[COUNT_MISSES];
+    $display("FIGURE fill_slots_lost %0d", lost);
+    $display("FIGURE fills_written %0d", fills);
+    if (fills > 0)
+      $display("FIGURE lookup_slots_per_fill %0.3f", real'(lost) / real'(fills + misses));
+    // A fill takes one bank slot, and a walk response that waits for its
+    // port takes one grant, so no more than one slot each may be lost.
+    if (lost > fills + misses + 4)
+      fail($sformatf("fill slots: %0d lookup slots lost for %0d fills and %0d walk responses",
+                     lost, fills, misses));
+    if (fills == 0)
+      fail("fill slots: no fill was written");
+    check_counters("fill slots");
+
+    // mixed traffic for activity
+    port_banks[0] = 4'hF;
+    port_banks[1] = 4'hF;
+    hit_pct[0] = 75;
+    hit_pct[1] = 75;
+    repeat_pct = 8;
+    l2.latency_min = 8;
+    l2.latency_max = 60;
+    axi_background = 1;
+    fork
+      axi_background_loop();
+    join_none
+    run_traffic(12000, 10, 10);
+    axi_background = 0;
+    stop_traffic();
+    wait_idle("mixed");
+    check_counters("mixed");
+  endtask
+
+  // BANK CONFLICTS, FILLS AND WALK RESPONSES ON ONE PORT
+  task automatic test_conflict();
+    build_common();
+    bring_up(root_a, 1);
+    make_hot(128);
+    clear_counters();
+    l2.latency_min = 3;
+    l2.latency_max = 12;
+    hit_pct[0] = 70;
+    hit_pct[1] = 70;
+    repeat_pct = 5;
+    run_traffic(8000);
+    gap_pct[1] = 50;
+    wait_cycles(4000);
+    port_banks[0] = 4'b0001;
+    port_banks[1] = 4'b0001;
+    hit_pct[0] = 60;
+    hit_pct[1] = 90;
+    wait_cycles(3000);
+    stop_traffic();
+    wait_idle("conflict");
+    check_counters("conflict");
+  endtask
+
+  // EVERY WALKER BUSY, MISSES ON BOTH PORTS
+  task automatic test_walkers();
+    logic [31:0] status;
+    int most_busy;
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    longint low_before;
+
+    build_common();
+    cold_limit = 1024;
+    bring_up(root_a, 1);
+    l2.latency_min = 150;
+    l2.latency_max = 250;
+    hit_pct[0] = 0;
+    hit_pct[1] = 0;
+    low_before = ready_low_cycles[0] + ready_low_cycles[1];
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    most_busy = 0;
+    repeat (150) begin
+      read_status(status);
+      if (int'(status[12:8]) > most_busy)
+        most_busy = int'(status[12:8]);
+    end
+    stop_traffic();
+    if (most_busy != NUM_WALKERS)
+      fail($sformatf("walkers: STATUS showed at most %0d busy walkers, expected %0d", most_busy, NUM_WALKERS));
+    if (ready_low_cycles[0] + ready_low_cycles[1] == low_before)
+      fail("walkers: the ports never pushed back with every walker busy");
+    wait_idle("walkers");
+    check_counters("walkers");
+
+    // two misses to one page in one cycle merge
+    l2.latency_min = 60;
+    l2.latency_max = 80;
+    clear_counters();
+    page = COLD_BASE + 36'h0_0000_1001;
+    lookup(0, page);
+    lookup(1, page);
+    wait_idle("merge pair");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != 1 || counts[COUNT_MERGES] != 1)
+      fail($sformatf("merge pair: %0d walks and %0d merges, expected 1 and 1", counts[COUNT_WALKS],
+                     counts[COUNT_MERGES]));
+    check_counters("merge pair");
+
+    // ten misses to one page overflow the merge list
+    clear_counters();
+    page = COLD_BASE + 36'h0_0000_1042;
+    for (int i = 0; i < 10; i++) begin
+      lookup(i % 2, page);
+      wait_cycles(2);
+    end
+    wait_idle("merge list");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] < 1 || counts[COUNT_WALKS] > 2)
+      fail($sformatf("merge list: %0d walks for one page", counts[COUNT_WALKS]));
+    check_counters("merge list");
+
+    // one page under two ASIDs never merges
+    clear_counters();
+    page = COLD_BASE + 36'h0_0000_1083;
+    lookup(0, page, ASID_A);
+    lookup(1, page, ASID_B);
+    wait_idle("two ASIDs");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != 2)
+      fail($sformatf("two ASIDs: %0d walks, expected 2", counts[COUNT_WALKS]));
+    check_counters("two ASIDs");
+
+    // misses on both ports, random latency and merges
+    l2.latency_min = 20;
+    l2.latency_max = 200;
+    repeat_pct = 30;
+    run_traffic(4000);
+    stop_traffic();
+    wait_idle("walkers random");
+    check_counters("walkers random");
+  endtask
+
+  // ROOT REWRITE, CONTROL RESET, CORE RESET WITHOUT ROOT
+  task automatic test_root();
+    logic [31:0] data;
+    longint accepted_before;
+
+    root_a = 40'h12_0000_0100;
+    root_b = 40'h34_0000_0200;
+    map_range(root_a, HOT_BASE, 256, 1);
+    map_range(root_a, COLD_BASE, 2048, 1);
+    map_range(root_b, HOT_BASE, 256, 2);
+    map_range(root_b, COLD_BASE, 2048, 2);
+    // half-written roots lead to tables of their own
+    map_range({root_b[39:32], root_a[31:0]}, HOT_BASE, 256, 7);
+    map_range({root_b[39:32], root_a[31:0]}, COLD_BASE, 2048, 7);
+    map_range({root_a[39:32], root_b[31:0]}, HOT_BASE, 256, 8);
+    map_range({root_a[39:32], root_b[31:0]}, COLD_BASE, 2048, 8);
+    cold_limit = 512;
+
+    // registers after reset
+    core_reset_left = MIN_RESET;
+    control_reset_left = MIN_RESET;
+    wait_cycles(MIN_RESET + 4);
+    checks_on = 1;
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after reset");
+    axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
+    axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
+    for (int i = 0; i < 12; i++)
+      axi_expect(REG_COUNTER + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "counter after reset");
+    axi_expect(12'h010, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    axi_expect(12'h03C, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    axi_expect(12'h070, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    axi_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    axi_write(12'h010, 32'hFFFF_FFFF);
+    axi_expect(12'h010, 32'h0, 32'hFFFF_FFFF, "unmapped after write");
+    axi_write(REG_CTRL, 32'hFFFF_FFF8);
+    axi_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reserved bits");
+    wait_status(STATUS_FLUSH_BUSY, 0, 2000, "flush with enable clear");
+    axi_write(REG_CTRL, 32'h0000_0006);
+    // the strobes are ignored
+    axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
+    axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
+    axi_write(REG_ROOT_HI, {24'b0, root_a[39:32]}, 4'h1);
+    axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO committed");
+    axi_expect(REG_ROOT_HI, {24'b0, root_a[39:32]}, 32'hFFFF_FFFF, "ROOT_HI committed");
+    axi_expect(REG_STATUS, 32'h0000_000D, 32'h0000_1F0F, "status with root");
+    write_ctrl(1, 1, 1);
+    make_hot(128);
+
+    // ROOT rewritten in mid-traffic
+    hit_pct[0] = 50;
+    hit_pct[1] = 50;
+    run_traffic(1000, 20, 20);
+    axi_write(REG_ROOT_LO, root_b[31:0]);
+    axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO before the commit");
+    wait_cycles(random_range(5, 40));
+    axi_write(REG_ROOT_HI, {24'b0, root_b[39:32]});
+    axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after the commit");
+    axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after the commit");
+    wait_cycles(1500);
+
+    // control reset in mid-traffic: the root and the walks stay
+    control_reset(MIN_RESET);
+    wait_cycles(300);
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after control reset");
+    axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
+    axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
+    axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
+    accepted_before = accepted[0] + accepted[1];
+    write_ctrl(1, 1, 1);
+    wait_cycles(1000);
+    if (accepted[0] + accepted[1] == accepted_before)
+      fail("control reset: no lookup accepted after enable was set again");
+
+    // core reset alone with enable still set: nothing is accepted before a new ROOT
+    core_reset(MIN_RESET);
+    wait_init_done();
+    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after core reset");
+    axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
+    axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
+    axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
+    wait_cycles(400);
+    accepted_before = accepted[0] + accepted[1];
+    write_root(root_a);
+    wait_cycles(1000);
+    if (accepted[0] + accepted[1] == accepted_before)
+      fail("core reset: no lookup accepted after ROOT was written");
+
+    // context switch to another ASID and back
+    stop_traffic();
+    wait_drained(30000, "before context switch");
+    write_ctrl(0, 1, 1);
+    wait_idle("context switch");
+    write_root(root_b);
+    traffic_asid = ASID_B;
+    write_ctrl(1, 1, 1);
+    run_traffic(1000, 10, 10);
+    stop_traffic();
+    wait_drained(30000, "before switching back");
+    write_ctrl(0, 1, 1);
+    wait_idle("context switch back");
+    write_root(root_a);
+    traffic_asid = ASID_A;
+    write_ctrl(1, 1, 1);
+    run_traffic(1000, 10, 10);
+    stop_traffic();
+    wait_idle("root");
+    check_counters("root");
+  endtask
+
+  // CORE RESET DURING WALKS, FIRST CREDIT AFTER LINK UP
+  task automatic test_core_reset();
+    logic [31:0] data;
+    longint requests_before;
+
+    build_common();
+    bring_up(root_a, 1);
+    make_hot(128);
+    l2.latency_min = 60;
+    l2.latency_max = 140;
+    l2.noise = 1;
+    hit_pct[0] = 30;
+    hit_pct[1] = 30;
+    repeat_pct = 10;
+    axi_background = 1;
+    fork
+      axi_background_loop();
+    join_none
+    run_traffic(800);
+    if (l2.in_service() < 4)
+      note($sformatf("only %0d L2 lines in service at the core reset", l2.in_service()));
+
+    // One credit only after the reset: if the MMU misses the credit of the
+    // first link-up cycle, no walk can ever start.
+    l2.buffers = 1;
+    core_reset(MIN_RESET + random_range(0, 12));
+    axi_background = 0;
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
+    axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
+    axi_expect(REG_COUNTER + 4 * COUNT_L2_READS, 32'h0, 32'hFFFF_FFFF, "L2 reads after core reset");
+    write_root(root_a);
+    requests_before = l2.requests;
+    wait_cycles(1500);
+    if (l2.first_credit_cycle != l2.link_up_cycle)
+      fail($sformatf("L2 model gave its first credit in cycle %0d, link up in cycle %0d",
+                     l2.first_credit_cycle, l2.link_up_cycle));
+    if (l2.requests == requests_before)
+      fail("core reset: no L2 read after the link came up with a single credit");
+    l2.buffers = 16;
+    wait_cycles(1000);
+
+    // core reset during the init sweep
+    core_reset(MIN_RESET);
+    wait_cycles(60);
+    core_reset(MIN_RESET);
+    wait_init_done();
+    write_root(root_a);
+    wait_cycles(1000);
+
+    // a ROOT commit while the core is in reset is lost
+    core_reset_left = 40;
+    wait_cycles(10);
+    write_root(root_a);
+    wait_cycles(40);
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "ROOT written during core reset");
+    write_root(root_a);
+    wait_cycles(800);
+
+    // register traffic through a long core reset
+    core_reset_left = 100;
+    for (int i = 0; i < 6; i++) begin
+      axi_read(REG_STATUS, data);
+      axi_write(REG_CTRL, 32'h0000_0007);
+    end
+    wait_cycles(100);
+    wait_init_done();
+    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL written during core reset");
+    write_root(root_a);
+    wait_cycles(1000);
+    stop_traffic();
+    wait_idle("core reset");
+    check_counters("core reset");
+  endtask
+
+  // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
+  task automatic test_resets();
+    int kind;
+    bit write_op;
+    int offset;
+    logic [31:0] data;
+    bit core_hit;
+    bit control_hit;
+
+    build_common();
+    bring_up(root_a, 1);
+    make_hot(128);
+    l2.latency_min = 10;
+    l2.latency_max = 60;
+    hit_pct[0] = 60;
+    hit_pct[1] = 60;
+    repeat_pct = 5;
+    run_traffic(300, 30, 30);
+
+    for (int iteration = 0; iteration < 42; iteration++) begin
+      kind = iteration % 3;
+      write_op = (iteration / 3) % 2;
+      offset = (iteration / 6) % 7;
+      core_hit = (kind != 1);
+      control_hit = (kind != 0);
+
+      if (write_op)
+        axi_write_start(REG_CTRL, 32'h0000_0007);
+      else
+        axi_read_start(REG_STATUS);
+      wait_cycles(offset + 1);
+
+      if (kind == 2) begin
+        int skew;
+        skew = random_range(-3, 3);
+        if (skew >= 0) begin
+          core_reset_left = MIN_RESET;
+          wait_cycles(skew);
+          control_reset_left = MIN_RESET;
+        end else begin
+          control_reset_left = MIN_RESET;
+          wait_cycles(-skew);
+          core_reset_left = MIN_RESET;
+        end
+      end else if (core_hit) begin
+        core_reset_left = MIN_RESET;
+      end else begin
+        control_reset_left = MIN_RESET;
+      end
+      wait_cycles(2);
+
+      // a transfer that waits for the first cycle after each reset
+      if (core_hit && !control_hit)
+        read_at_core_release = 1;
+      if (control_hit) begin
+        if (write_op)
+          axi_read_start(REG_STATUS);
+        else
+          axi_write_start(REG_CTRL, 32'h0000_0006);
+      end
+      if (write_op) begin
+        axi_write_wait();
+        axi_read_wait(data);
+      end else begin
+        axi_read_wait(data);
+        axi_write_wait();
+      end
+      while (!rst_n || !axi_aresetn || read_pending || read_active)
+        @(posedge clk);
+
+      if (control_hit) begin
+        axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after control reset");
+      end
+      if (core_hit) begin
+        wait_init_done();
+        axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
+        axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0009, "status after core reset");
+        write_root(root_a);
+      end else begin
+        axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
+        axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_0009, "status after control reset");
+      end
+      write_ctrl(1, 1, 1);
+      wait_cycles(random_range(100, 300));
+    end
+    stop_traffic();
+    wait_idle("resets");
+    check_counters("resets");
+  endtask
+
+  // FAULTS, SUPERPAGES AND HARVEST NEIGHBOURS
+  task automatic test_faults();
+    logic [35:0] vpn;
+    logic [35:0] line_base;
+    logic [63:0] pte;
+    logic [31:0] counts [12];
+    xlate_t answer;
+    logic [35:0] probes [$];
+    logic [35:0] global_vpn;
+
+    root_a = 40'h12_0000_0100;
+    root_b = 40'h34_0000_0200;
+    map_range(root_a, COLD_BASE, 1024, 1);
+    map_range(root_b, COLD_BASE, 1024, 2);
+
+    // lines of mixed leaves: pattern rotated so that every index is the demand once
+    for (int line = 0; line < 8; line++) begin
+      line_base = FAULT_BASE + 36'(8 * line);
+      for (int j = 0; j < 8; j++) begin
+        vpn = line_base + 36'(j);
+        case ((j - line + 8) % 8)
+          0: pte = pte_leaf(page_ppn(vpn, 3), page_perm(vpn));
+          1: pte = pte_leaf(page_ppn(vpn, 3), 7'b0100011) ;              // W without R
+          2: pte = pte_pointer(40'h00_00AB_C000 + 40'(j));                 // pointer at level 3
+          3: pte = pte_leaf(page_ppn(vpn, 3), page_perm(vpn)) & ~64'h1;  // invalid
+          4: pte = pte_leaf(page_ppn(vpn, 3), 7'b0110011);                 // W and X without R
+          5: pte = pte_leaf(page_ppn(vpn, 3), 7'b0011010);                 // execute only
+          6: pte = pte_leaf(page_ppn(vpn, 3), 7'b1000011);                 // read only
+          default: pte = pte_leaf(page_ppn(vpn, 3), 7'b1111111);
+        endcase
+        tables.map_pte(root_a, vpn, 3, pte);
+      end
+    end
+
+    // upper-level faults
+    vpn = FAULT_BASE + 36'h0_0000_1000;           // level 2 entry invalid
+    tables.map_pte(root_a, vpn, 2, 64'h0000_0000_0000_0400);
+    probes.push_back(vpn);
+    vpn = FAULT_BASE + 36'h0_0004_0000;           // level 1 entry reserved
+    tables.map_pte(root_a, vpn, 1, pte_leaf(40'h0, 7'b0100000));
+    probes.push_back(vpn);
+    vpn = FAULT_BASE + 36'h0_0000_1200;           // misaligned level 2 superpage
+    tables.map_pte(root_a, vpn, 2, pte_leaf(40'h00_0777_7001, 7'b1100011));
+    probes.push_back(vpn);
+    probes.push_back(vpn + 36'd9);
+    vpn = FAULT_BASE + 36'h0_0008_0000;           // misaligned level 1 superpage
+    tables.map_pte(root_a, vpn, 1, pte_leaf(40'h00_0880_0200, 7'b1100011));
+    probes.push_back(vpn + 36'd3);
+    vpn = {9'h1E0, 27'h0};                         // misaligned level 0 superpage
+    tables.map_pte(root_a, vpn, 0, pte_leaf(40'h09_0000_1000, 7'b1100011));
+    probes.push_back(vpn + 36'd5);
+
+    // aligned superpages, several 4 KB pages of each
+    tables.map_pte(root_a, SUPER2_BASE, 2, pte_leaf(40'h00_0555_5200, 7'b1110111));
+    tables.map_pte(root_a, SUPER1_BASE, 1, pte_leaf(40'h00_0AC0_0000, 7'b1011011));
+    tables.map_pte(root_a, SUPER0_BASE, 0, pte_leaf(40'h0A_0000_0000, 7'b1100111));
+    for (int i = 0; i < 12; i++) begin
+      probes.push_back(SUPER2_BASE + 36'(i * 37 % 512));
+      probes.push_back(SUPER1_BASE + 36'(i * 4099 % 262144));
+      probes.push_back(SUPER0_BASE + 36'(i * 1000003 % 134217728));
+    end
+
+    // L2 errors on a leaf line (beat 0 and beat 1) and on a level-1 line
+    map_range(root_a, FAULT_BASE + 36'h0_0000_2000, 16, 4);
+    tables.set_line_error(tables.leaf_line(root_a, FAULT_BASE + 36'h0_0000_2000), 0);
+    tables.set_line_error(tables.leaf_line(root_a, FAULT_BASE + 36'h0_0000_2008), 1);
+    for (int i = 0; i < 16; i++)
+      probes.push_back(FAULT_BASE + 36'h0_0000_2000 + 36'(i));
+    vpn = {9'h0A0, 27'h000_0040};
+    map_range(root_a, vpn, 8, 4);
+    tables.set_line_error(tables.line_at(root_a, vpn, 1), 1);
+    probes.push_back(vpn);
+    probes.push_back(vpn + 36'd3);
+
+    bring_up(root_a, 1);
+
+    // demand first, neighbours after the harvest
+    for (int line = 0; line < 8; line++) begin
+      line_base = FAULT_BASE + 36'(8 * line);
+      probe(line % 2, line_base + 36'(line));
+      wait_cycles(30);
+      for (int j = 0; j < 8; j++)
+        lookup(j % 2, line_base + 36'(j));
+      wait_drained(20000, "neighbours");
+      for (int j = 0; j < 8; j++)
+        lookup((j + 1) % 2, line_base + 36'(j));
+      wait_drained(20000, "neighbours again");
+    end
+
+    // every probe twice, once alone and once in a burst
+    foreach (probes[i])
+      probe(i % 2, probes[i]);
+    foreach (probes[i])
+      lookup(i % 2, probes[i]);
+    wait_idle("faults");
+    check_counters("faults");
+
+    // global page found under another ASID from the TLB
+    global_vpn = COLD_BASE + 36'd600;
+    tables.map_page(root_a, global_vpn, 40'h00_0C0F_FEE0, 7'b1100111);
+    tables.map_pte(root_b, global_vpn, 3, 64'h0);
+    answer.ppn = 40'h00_0C0F_FEE0;
+    answer.perm = 7'b1100111;
+    answer.fault = FAULT_NONE;
+    probe(0, global_vpn, ASID_A);
+    write_ctrl(0, 1, 1);
+    wait_idle("global switch");
+    write_root(root_b);
+    write_ctrl(1, 1, 1);
+    strict_answer[{ASID_B, global_vpn}] = answer;
+    clear_counters();
+    probe(1, global_vpn, ASID_B);
+    probe(0, global_vpn, ASID_C);
+    probe(1, COLD_BASE + 36'd601, ASID_B);
+    wait_idle("global");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 2)
+      fail($sformatf("global: %0d TLB hits for a global page under two other ASIDs", counts[COUNT_TLB_HITS]));
+    check_counters("global");
+    write_ctrl(0, 1, 1);
+    wait_idle("switch back");
+    write_root(root_a);
+
+    // prefetch off: neighbours miss
+    write_ctrl(1, 0, 1);
+    clear_counters();
+    probe(0, COLD_BASE + 36'd64);
+    wait_cycles(40);
+    for (int j = 1; j < 8; j++)
+      probe(j % 2, COLD_BASE + 36'd64 + 36'(j));
+    wait_idle("prefetch off");
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 0 || counts[COUNT_PB_HITS] != 0 || counts[COUNT_MISSES] != 8)
+      fail($sformatf("prefetch off: %0d prefetch fills, %0d prefetch hits, %0d misses",
+                     counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES]));
+    check_counters("prefetch off");
+
+    // walk cache off: four reads per walk
+    write_ctrl(1, 0, 0);
+    clear_counters();
+    for (int i = 0; i < 6; i++)
+      probe(i % 2, COLD_BASE + 36'd128 + 36'(16 * i));
+    wait_idle("walk cache off");
+    read_counters(counts);
+    if (counts[COUNT_L2_READS] != 4 * counts[COUNT_WALKS] || counts[COUNT_WC_HITS] != 0)
+      fail($sformatf("walk cache off: %0d reads for %0d walks, %0d walk-cache hits",
+                     counts[COUNT_L2_READS], counts[COUNT_WALKS], counts[COUNT_WC_HITS]));
+    check_counters("walk cache off");
+
+    // walk cache on: the leaf line only, once the pointers are cached
+    write_ctrl(1, 0, 1);
+    probe(0, COLD_BASE + 36'd256);
+    wait_idle("walk cache warm");
+    clear_counters();
+    for (int i = 1; i < 6; i++)
+      probe(i % 2, COLD_BASE + 36'd256 + 36'(16 * i));
+    wait_idle("walk cache on");
+    read_counters(counts);
+    if (counts[COUNT_L2_READS] != counts[COUNT_WALKS] || counts[COUNT_WC_HITS] != counts[COUNT_WALKS])
+      fail($sformatf("walk cache on: %0d reads and %0d walk-cache hits for %0d walks",
+                     counts[COUNT_L2_READS], counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
+    check_counters("walk cache on");
+  endtask
+
+  // PREDICTOR SWEEPS
+  // Lookups go one at a time, so the prefetch-hit counter must match the
+  // predictor of the specification exactly.
+  predictor_model predictor;
+
+  task automatic sweep(logic [35:0] base, int lines, bit upward, output int hits, output int predicted);
+    logic [35:0] vpn;
+    logic [31:0] data;
+    predicted = 0;
+    axi_write(REG_COUNTER + 4 * COUNT_PB_HITS, 32'h0);
+    for (int i = 0; i < 8 * lines; i++) begin
+      vpn = upward ? base + 36'(i) : base + 36'(8 * lines - 1 - i);
+      probe(i % 2, vpn);
+      predicted += predictor.lookup(vpn);
+      wait_cycles(24);
+    end
+    wait_idle("sweep");
+    axi_read(REG_COUNTER + 4 * COUNT_PB_HITS, data);
+    hits = int'(data);
+    if (hits != predicted)
+      fail($sformatf("sweep %s from %09h: %0d prefetch hits, the predictor gives %0d",
+                     upward ? "up" : "down", base, hits, predicted));
+  endtask
+
+  task automatic test_predictor();
+    int hits;
+    int early;
+    int late;
+    int predicted;
+
+    root_a = 40'h12_0000_0100;
+    map_range(root_a, SWEEP_UP_BASE, 2048, 1);
+    map_range(root_a, SWEEP_DOWN_BASE, 2048, 1);
+    l2.latency_min = 3;
+    l2.latency_max = 6;
+    predictor = new();
+    bring_up(root_a, 1);
+
+    sweep(SWEEP_UP_BASE, 40, 1, hits, predicted);
+    $display("FIGURE prefetch_hits_upward %0d", hits);
+    if (hits < 250)
+      fail($sformatf("upward sweep: %0d prefetch hits in 320 lookups", hits));
+
+    // Review case: after the upward sweep has halved the negative
+    // distances away, a downward sweep must get its prefetch hits back.
+    sweep(SWEEP_DOWN_BASE + 36'd1536, 8, 0, early, predicted);
+    sweep(SWEEP_DOWN_BASE + 36'd1024, 16, 0, hits, predicted);
+    sweep(SWEEP_DOWN_BASE + 36'd896, 8, 0, late, predicted);
+    $display("FIGURE prefetch_hits_downward_first_8_lines %0d", early);
+    $display("FIGURE prefetch_hits_downward_last_8_lines %0d", late);
+    if (late < 8 * 5)
+      fail($sformatf("downward sweep: prefetch hits did not recover (%0d in the last 8 lines)", late));
+
+    // upward again, then the predictor reset brings every distance back at once
+    sweep(SWEEP_UP_BASE + 36'd512, 32, 1, hits, predicted);
+    sweep(SWEEP_DOWN_BASE + 36'd768, 4, 0, early, predicted);
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after predictor reset");
+    clear_counters();
+    sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
+    $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
+    if (late < 8 * 6)
+      fail($sformatf("predictor reset: %0d prefetch hits in 8 downward lines", late));
+    check_counters("predictor");
+  endtask
+
+  // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
+  task automatic test_flush();
+    logic [31:0] data;
+    longint accepted_before;
+    logic [39:0] new_table;
+
+    build_common();
+    bring_up(root_a, 1);
+    make_hot(128);
+    hit_pct[0] = 60;
+    hit_pct[1] = 60;
+    repeat_pct = 5;
+    l2.latency_min = 20;
+    l2.latency_max = 120;
+    run_traffic(1000, 10, 10);
+
+    // flush in mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      write_ctrl(1, 1, 1, 1);
+      axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL during flush");
+      wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush");
+      wait_cycles(random_range(200, 800));
+    end
+
+    // enable cleared and set in mid-traffic
+    write_ctrl(0, 1, 1);
+    wait_cycles(300);
+    accepted_before = accepted[0] + accepted[1];
+    write_ctrl(1, 1, 1);
+    wait_cycles(500);
+    if (accepted[0] + accepted[1] == accepted_before)
+      fail("enable: no lookup accepted after enable was set again");
+
+    // A burst of misses right after a flush: the MMU must start from zero
+    // credits, or it sends more reads than the L2 side has buffers.
+    hit_pct[0] = 0;
+    hit_pct[1] = 0;
+    l2.latency_min = 150;
+    l2.latency_max = 200;
+    wait_cycles(600);
+    stop_traffic();
+    wait_idle("before flush with credits held");
+    write_ctrl(1, 1, 1, 1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush with credits held");
+    run_traffic(1500);
+    stop_traffic();
+    wait_idle("after flush with credits held");
+    if (l2.max_in_service > l2.buffers)
+      fail($sformatf("L2 held %0d lines with %0d buffers", l2.max_in_service, l2.buffers));
+
+    // a flush removes translations, prefetched entries and table pointers
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    for (int i = 0; i < 64; i++)
+      probe(i % 2, HOT_BASE + 36'(i));
+    wait_idle("before table change");
+    write_ctrl(1, 1, 1, 1);
+    axi_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "flush busy");
+    tables.new_epoch();
+    new_table = tables.new_table();
+    for (int j = 0; j < 512; j++)
+      tables.write_pte(new_table, 9'(j), pte_leaf(page_ppn(HOT_BASE + 36'(j), 5), page_perm(HOT_BASE + 36'(j))));
+    tables.map_pte(root_a, HOT_BASE, 2, pte_pointer(new_table));
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush before table change");
+    reference_flushed();
+    for (int i = 0; i < 128; i++)
+      lookup(i % 2, HOT_BASE + 36'(i));
+    wait_idle("after table change");
+    for (int i = 0; i < 128; i++)
+      lookup(i % 2, HOT_BASE + 36'(127 - i));
+    wait_idle("flush");
+    check_counters("flush");
+  endtask
+
+  // NO PAGE TWICE IN ONE SET
+  task automatic test_duplicate();
+    logic [35:0] page;
+    logic [35:0] others [3];
+    logic [35:0] fillers [$];
+    int walks_before;
+    logic [31:0] counts [12];
+    xlate_t answer;
+
+    root_a = 40'h12_0000_0100;
+    map_range(root_a, COLD_BASE, COLD_PAGES, 1);
+    page = COLD_BASE + 36'h0_0000_0085;
+    for (int k = 0; k < 3; k++)
+      others[k] = page + 36'(512 * (k + 1));
+    l2.latency_min = 300;
+    l2.latency_max = 320;
+    bring_up(root_a, 0);
+    clear_counters();
+
+    // warm the table pointers of every page involved
+    probe(0, page + 36'd8);
+    for (int k = 0; k < 3; k++)
+      probe(1, others[k] + 36'd8);
+    wait_idle("pointers");
+    clear_counters();
+
+    // P is served fast; eleven slow fillers hold the other walkers, and X
+    // blocks the queue head, so the second miss to P walks again later.
+    l2.latency_for[tables.leaf_line(root_a, page)] = 60;
+    for (int i = 0; i < 12; i++)
+      fillers.push_back(COLD_BASE + 36'h0_0000_1000 + 36'(64 * i + 1));
+    lookup(0, page);
+    for (int i = 0; i < 11; i++)
+      lookup(1, fillers[i]);
+    wait_cycles(30);
+    lookup(1, fillers[11]);
+    wait_cycles(4);
+    lookup(0, page);
+    // the PTE changes once the first walk has read it
+    while (pending_count[0] > 1)
+      @(posedge clk);
+    tables.new_epoch();
+    answer.ppn = 40'h00_0D0D_0085;
+    answer.perm = 7'b1100011;
+    answer.fault = FAULT_NONE;
+    tables.map_page(root_a, page, answer.ppn, answer.perm);
+    wait_idle("second walk");
+
+    axi_read(REG_COUNTER + 4 * COUNT_WALKS, counts[0]);
+    walks_before = int'(counts[0]);
+
+    // three more pages into the same set of the same bank
+    for (int k = 0; k < 3; k++)
+      probe(k % 2, others[k]);
+    wait_idle("set filled");
+
+    // every page of the set must hit, with the newest answer for P
+    strict_answer[{ASID_A, page}] = answer;
+    clear_counters();
+    l2.latency_min = 10;
+    l2.latency_max = 20;
+    for (int round = 0; round < 3; round++) begin
+      probe(round % 2, page);
+      for (int k = 0; k < 3; k++)
+        probe((round + k) % 2, others[k]);
+    end
+    wait_idle("duplicate");
+    read_counters(counts);
+    if (walks_before != 14)
+      note($sformatf("duplicate: %0d walks before the set was filled, 14 exercise the second walk", walks_before));
+    if (counts[COUNT_TLB_HITS] != 12 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("duplicate: %0d TLB hits and %0d misses for four pages of one set, expected 12 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("duplicate");
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int action;
+    build_common(512);
+    l2.latency_min = random_range(1, 10);
+    l2.latency_max = l2.latency_min + random_range(0, 150);
+    l2.beat_gap_max = random_range(0, 6);
+    l2.credit_gap_max = random_range(0, 3);
+    axi_stall_pct = random_range(0, 40);
+    bring_up(root_a, 1);
+    make_hot(256);
+    repeat_pct = random_range(0, 20);
+    fault_pct = 0;
+    for (int step = 0; step < 16; step++) begin
+      hit_pct[0] = random_range(0, 100);
+      hit_pct[1] = random_range(0, 100);
+      port_banks[0] = 4'(random_range(1, 15));
+      port_banks[1] = 4'(random_range(1, 15));
+      run_traffic(random_range(300, 1500), random_range(0, 60), random_range(0, 60));
+      action = random_range(0, 9);
+      case (action)
+        0: begin
+          write_ctrl(1, random_range(0, 1), random_range(0, 1), 1);
+          wait_status(STATUS_FLUSH_BUSY, 0, 20000, "random flush");
+        end
+        1: begin
+          write_ctrl(0, 1, 1);
+          wait_cycles(random_range(10, 200));
+          write_ctrl(1, 1, 1);
+        end
+        2: begin
+          control_reset(MIN_RESET + random_range(0, 10));
+          write_ctrl(1, 1, 1);
+        end
+        3: begin
+          core_reset(MIN_RESET + random_range(0, 10));
+          wait_init_done();
+          write_root(root_a);
+        end
+        4: begin
+          // a leaf changes under live traffic
+          logic [35:0] vpn;
+          vpn = hot_by_bank[random_range(0, 3)][random_range(0, 63)];
+          tables.new_epoch();
+          tables.map_page(root_a, vpn, page_ppn(vpn, 9), page_perm(vpn));
+        end
+        5: write_ctrl(1, 1, 1, 0, 1);
+        default: ;
+      endcase
+    end
+    stop_traffic();
+    wait_idle("random");
+    check_counters("random");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "conflict": test_conflict();
+      "walkers": test_walkers();
+      "root": test_root();
+      "core_reset": test_core_reset();
+      "resets": test_resets();
+      "faults": test_faults();
+      "predictor": test_predictor();
+      "flush": test_flush();
+      "duplicate": test_duplicate();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_bench();
+  endtask
+
+  // PORT ASSERTIONS
+  a_fault_code_0: assert property (@(posedge clk) disable iff (!checks_on)
+    lsu0_rsp_valid |-> lsu0_rsp_fault != 2'd3);
+  a_fault_code_1: assert property (@(posedge clk) disable iff (!checks_on)
+    lsu1_rsp_valid |-> lsu1_rsp_fault != 2'd3);
+  a_fault_empty_0: assert property (@(posedge clk) disable iff (!checks_on)
+    (lsu0_rsp_valid && lsu0_rsp_fault != 2'd0) |-> (lsu0_rsp_ppn == '0 && lsu0_rsp_perm == '0));
+  a_fault_empty_1: assert property (@(posedge clk) disable iff (!checks_on)
+    (lsu1_rsp_valid && lsu1_rsp_fault != 2'd0) |-> (lsu1_rsp_ppn == '0 && lsu1_rsp_perm == '0));
+  a_l2_link: assert property (@(posedge clk) disable iff (!checks_on)
+    l2_req_valid |-> l2_link_up);
+  a_l2_id: assert property (@(posedge clk) disable iff (!checks_on)
+    l2_req_valid |-> l2_req_id < 4'(NUM_WALKERS));
+  a_bresp: assert property (@(posedge clk) disable iff (!checks_on)
+    axi_bvalid |-> axi_bresp == 2'b00);
+  a_rresp: assert property (@(posedge clk) disable iff (!checks_on)
+    axi_rvalid |-> axi_rresp == 2'b00);
+
+endmodule
