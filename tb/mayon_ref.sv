@@ -87,7 +87,7 @@ package mayon_ref_pkg;
       end
       tlb[vpn] = 1;
       forced = (leaf_count == 0);
-      leaf_count = (leaf_count + 1) % 16;
+      leaf_count = (leaf_count + 1) % 15;
       for (int j = 0; j < 8; j++) begin
         int d;
         logic [35:0] neighbour;

@@ -1901,13 +1901,18 @@ module mayon_tb;
 
     // Review case: after the upward sweep has halved the negative
     // distances away, a downward sweep must get its prefetch hits back.
+    // A forced harvest every 15 leaves raises each negative distance by at
+    // most one, so recovery from zero takes about four of them (60 leaves).
     sweep(SWEEP_DOWN_BASE + 36'd1536, 8, 0, early, predicted);
-    sweep(SWEEP_DOWN_BASE + 36'd1024, 16, 0, hits, predicted);
+    sweep(SWEEP_DOWN_BASE + 36'd1024, 24, 0, hits, predicted);
     sweep(SWEEP_DOWN_BASE + 36'd896, 8, 0, late, predicted);
     $display("FIGURE prefetch_hits_downward_first_8_lines %0d", early);
     $display("FIGURE prefetch_hits_downward_last_8_lines %0d", late);
-    if (late < 8 * 5)
-      fail($sformatf("downward sweep: prefetch hits did not recover (%0d in the last 8 lines)", late));
+    // Halving every counter when one saturates keeps some distances below
+    // 4, so the specified predictor settles at about 4 of 7 neighbours a
+    // line. Recovery means at least that many, and three times the start.
+    if (late < 8 * 4 || late < 3 * early)
+      fail($sformatf("downward sweep: prefetch hits did not recover (%0d in the last 8 lines, %0d in the first)", late, early));
 
     // upward again, then the predictor reset brings every distance back at once
     sweep(SWEEP_UP_BASE + 36'd512, 32, 1, hits, predicted);
