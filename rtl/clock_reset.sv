@@ -33,8 +33,10 @@ module clock_reset (
     .rst_out_n (rst_core_sync_n)
   );
 
+  // The control reset is synchronised on clk_axi, so that its port is timed against the clock of
+  // the AXI4-Lite master that drives it.
   reset_sync u_axi_sync (
-    .clk       (clk),
+    .clk       (clk_axi),
     .rst_in_n  (axi_aresetn),
     .rst_out_n (rst_axi_sync_n)
   );

@@ -2,7 +2,7 @@
 module fill_arbiter
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12
+  parameter int NUM_WALKERS = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

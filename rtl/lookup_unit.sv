@@ -2,7 +2,7 @@
 module lookup_unit
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12
+  parameter int NUM_WALKERS = 16
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -82,9 +82,21 @@ module lookup_unit
   logic [NUM_PORTS-1:0] grant;
   logic [NUM_PORTS-1:0] accepted;
 
+  // LOCAL RESETS
+  // The core reset is registered once beside each bank and once for the north side, so that no net carries
+  // it from the synchroniser to every flop of the unit in one cycle.
+  logic north_rst_n;
+  logic [3:0] bank_rst_n;
+
+  always_ff @(posedge clk)
+    north_rst_n <= rst_n;
+
+  always_ff @(posedge clk)
+    bank_rst_n <= {4{rst_n}};
+
   lsu_port u_port_0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
     .req_valid(lsu0_req_valid),
@@ -102,7 +114,7 @@ module lookup_unit
 
   lsu_port u_port_1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
     .req_valid(lsu1_req_valid),
@@ -138,7 +150,7 @@ module lookup_unit
     .NUM_WALKERS(NUM_WALKERS)
   ) u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .head_valid(head_valid),
     .head_vpn(head_vpn),
     .head_asid(head_asid),
@@ -167,7 +179,7 @@ module lookup_unit
 
   req_pipe u_req_pipe (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .grant(grant),
     .lookup_s2(lookup_s2),
@@ -190,7 +202,7 @@ module lookup_unit
 
   tlb_bank u_bank_0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[0]),
     .scan_en(scan_en),
     .grant_lookup(bank_lookup[0]),
     .grant_fill(bank_fill[0]),
@@ -217,7 +229,7 @@ module lookup_unit
 
   tlb_bank u_bank_1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[1]),
     .scan_en(scan_en),
     .grant_lookup(bank_lookup[1]),
     .grant_fill(bank_fill[1]),
@@ -244,7 +256,7 @@ module lookup_unit
 
   tlb_bank u_bank_2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[2]),
     .scan_en(scan_en),
     .grant_lookup(bank_lookup[2]),
     .grant_fill(bank_fill[2]),
@@ -271,7 +283,7 @@ module lookup_unit
 
   tlb_bank u_bank_3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[3]),
     .scan_en(scan_en),
     .grant_lookup(bank_lookup[3]),
     .grant_fill(bank_fill[3]),
@@ -305,7 +317,7 @@ module lookup_unit
 
   rsp_select u_rsp_select (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .lookup_s4(lookup_s4),
     .s4_vpn(s4_vpn),
@@ -354,7 +366,7 @@ module lookup_unit
   logic [2:0] ev_pb_fill_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!north_rst_n) begin
       ev_lookup_q <= '0;
       ev_parity_q <= '0;
       ev_tlb_fill_q <= '0;

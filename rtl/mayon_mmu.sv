@@ -2,7 +2,7 @@
 module mayon_mmu
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12
+  parameter int NUM_WALKERS = 16
 ) (
   // CLOCK, RESETS AND TEST
   input  logic         clk,
@@ -152,6 +152,13 @@ module mayon_mmu
     .rst_axi_n     (rst_axi_n)
   );
 
+  // The core control and the counters take the core reset one cycle late, like every unit, so
+  // that the first sweep row reaches the banks after their own reset has ended.
+  logic control_rst_n;
+
+  always_ff @(posedge clk)
+    control_rst_n <= rst_core_n;
+
   // CONTROL REGISTERS
   axi_slave u_axi (
     .clk_axi           (clk_axi),
@@ -196,7 +203,7 @@ module mayon_mmu
   // CORE CONTROL
   core_control u_core_control (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (control_rst_n),
     .axi_rst_n        (rst_axi_n),
     .enable           (enable),
     .root_lo          (root_lo),
@@ -224,7 +231,7 @@ module mayon_mmu
   // EVENT COUNTERS
   event_counters u_counters (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (control_rst_n),
     .scan_en       (scan_en),
     .ev_lookup     (ev_lookup),
     .ev_tlb_hit    (ev_tlb_hit),

@@ -2,7 +2,7 @@
 module miss_unit
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12
+  parameter int NUM_WALKERS = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -122,10 +122,26 @@ module miss_unit
   logic [4:0]           busy_count;
   logic [4:0]           busy_walkers_q;
 
+  // LOCAL RESETS
+  // The core reset is registered once for each walker, once for the walk table and once for the
+  // walk cache, L2 port and fill arbiters, so that no net carries it to every flop in one cycle.
+  logic centre_rst_n;
+  logic south_rst_n;
+  logic [N-1:0] walker_rst_n;
+
+  always_ff @(posedge clk)
+    centre_rst_n <= rst_n;
+
+  always_ff @(posedge clk)
+    south_rst_n <= rst_n;
+
+  always_ff @(posedge clk)
+    walker_rst_n <= {N{rst_n}};
+
   // MISS QUEUE
   miss_queue u_miss_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (centre_rst_n),
     .scan_en    (scan_en),
     .push_valid (miss_push_valid),
     .push_req   (miss_push_req),
@@ -141,7 +157,7 @@ module miss_unit
     .NUM_WALKERS (N)
   ) u_walk_table (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (centre_rst_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_req       (head_req),
@@ -168,7 +184,7 @@ module miss_unit
       .WALKER_ID (i)
     ) u_walker (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (walker_rst_n[i]),
       .scan_en             (scan_en),
       .start               (walker_start[i]),
       .retire              (walker_retire[i]),
@@ -224,7 +240,7 @@ module miss_unit
     .NUM_WALKERS (N)
   ) u_walk_cache (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (south_rst_n),
     .scan_en       (scan_en),
     .sweep_active  (sweep_active),
     .sweep_row     (sweep_row),
@@ -248,7 +264,7 @@ module miss_unit
     .NUM_WALKERS (N)
   ) u_l2_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (south_rst_n),
     .scan_en         (scan_en),
     .link_enable     (link_enable),
     .request         (l2_request),
@@ -278,7 +294,7 @@ module miss_unit
       .NUM_WALKERS (N)
     ) u_fill_arb (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (south_rst_n),
       .scan_en    (scan_en),
       .request    (bank_request[b]),
       .offer      (bank_offer[b]),
@@ -294,7 +310,7 @@ module miss_unit
     .NUM_WALKERS (N)
   ) u_predictor (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (centre_rst_n),
     .predictor_reset (predictor_reset),
     .pb_hit_valid    (pb_hit_valid),
     .pb_hit_dist     (pb_hit_dist),
@@ -314,7 +330,7 @@ module miss_unit
   end
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       miss_idle_q <= 1'b0;
       busy_walkers_q <= '0;
     end

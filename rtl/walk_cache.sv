@@ -2,7 +2,7 @@
 module walk_cache
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12,
+  parameter int NUM_WALKERS = 16,
   parameter int TAG_BITS = 27                   // vpn[35:9], low 9 bits zero for a level-2 pointer
 ) (
   input  logic                   clk,

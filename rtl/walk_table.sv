@@ -2,7 +2,7 @@
 module walk_table
   import mayon_pkg::*;
 #(
-  parameter int NUM_WALKERS = 12
+  parameter int NUM_WALKERS = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

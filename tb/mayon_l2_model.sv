@@ -25,7 +25,7 @@ package mayon_l2_pkg;
     int credit_gap_max = 0;
     bit interleave = 1;
     bit noise = 0;          // drive junk beats and credits while the link is down
-    int num_walkers = 12;
+    int num_walkers = 16;
 
     int latency_for [logic [45:0]];   // fixed latency of chosen lines
     longint link_up_cycle = -1;

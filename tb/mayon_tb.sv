@@ -6,7 +6,7 @@ module mayon_tb;
   import mayon_ref_pkg::*;
   import mayon_l2_pkg::*;
 
-  localparam int NUM_WALKERS = 12;
+  localparam int NUM_WALKERS = 16;
   localparam int MIN_RESET = 8;         // the specification's minimum for both resets, in clk cycles
   localparam int RESET_SETTLE = 5;      // rst_n falling until the core outputs hold their reset values
   localparam int AXI_SETTLE = 7;        // the same for axi_aresetn and the AXI4-Lite outputs
@@ -2028,16 +2028,16 @@ module mayon_tb;
     wait_idle("pointers");
     clear_counters();
 
-    // P is served fast; eleven slow fillers hold the other walkers, and X
+    // P is served fast; slow fillers hold every other walker, and X
     // blocks the queue head, so the second miss to P walks again later.
     l2.latency_for[tables.leaf_line(root_a, page)] = 60;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < NUM_WALKERS; i++)
       fillers.push_back(COLD_BASE + 36'h0_0000_1000 + 36'(64 * i + 1));
     lookup(0, page);
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < NUM_WALKERS - 1; i++)
       lookup(1, fillers[i]);
     wait_cycles(30);
-    lookup(1, fillers[11]);
+    lookup(1, fillers[NUM_WALKERS - 1]);
     wait_cycles(4);
     lookup(0, page);
     // the PTE changes once the first walk has read it
@@ -2070,8 +2070,8 @@ module mayon_tb;
     end
     wait_idle("duplicate");
     read_counters(counts);
-    if (walks_before != 14)
-      note($sformatf("duplicate: %0d walks before the set was filled, 14 exercise the second walk", walks_before));
+    if (walks_before != NUM_WALKERS + 2)
+      note($sformatf("duplicate: %0d walks before the set was filled, %0d exercise the second walk", walks_before, NUM_WALKERS + 2));
     if (counts[COUNT_TLB_HITS] != 12 || counts[COUNT_MISSES] != 0)
       fail($sformatf("duplicate: %0d TLB hits and %0d misses for four pages of one set, expected 12 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
@@ -2165,7 +2165,7 @@ module mayon_tb;
   a_l2_link: assert property (@(posedge clk) disable iff (!checks_on)
     l2_req_valid |-> l2_link_up);
   a_l2_id: assert property (@(posedge clk) disable iff (!checks_on)
-    l2_req_valid |-> l2_req_id < 4'(NUM_WALKERS));
+    l2_req_valid |-> {1'b0, l2_req_id} < 5'(NUM_WALKERS));
   a_bresp: assert property (@(posedge clk) disable iff (!checks_on)
     axi_bvalid |-> axi_bresp == 2'b00);
   a_rresp: assert property (@(posedge clk) disable iff (!checks_on)
