@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/mayon_mmu/final.v}
-work=${SCAN_WORK:-/var/cache/mayon/checks/scan}
+work=${SCAN_WORK:-build/checks/scan}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${THREADS:-4}
 
