@@ -1,0 +1,56 @@
+DESIGN ?= mayon_mmu
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+RESULTS_DIR ?= $(ROOT_DIR)/build/$(DESIGN)
+NETLIST ?= $(ROOT_DIR)/build/synth/$(DESIGN).v
+SDC_FILE ?= $(FLOW_DIR)/constraints/func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export DESIGN FLOW_DIR RESULTS_DIR NETLIST SDC_FILE PLATFORM_DIR
+
+include $(ROOT_DIR)/tools/pnr.mk
+
+# STAGES
+# Each stage reads the database of the one before. A stage joins the chain once its script
+# exists, so the clock tree comes between placement and global routing.
+SCRIPT_DIR := $(FLOW_DIR)/$(DESIGN)
+STAGES := $(foreach stage,floorplan pdn place cts groute route eco,\
+  $(if $(wildcard $(SCRIPT_DIR)/$(stage).tcl),$(stage)))
+
+SHARED_INPUTS := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(SCRIPT_DIR)/setup.tcl \
+  $(ROOT_DIR)/tools/pnr.mk $(wildcard $(SDC_FILE))
+STAGE_SETTINGS := DIE_WIDTH SDC_FILE NETLIST
+
+# A stage runs again when the checksums of its inputs change, not their dates.
+define write_sums
+	@mkdir -p $(RESULTS_DIR)
+	@{ sha256sum $(1); $(foreach name,$(STAGE_SETTINGS),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+define stage_rules
+$(RESULTS_DIR)/$(1).sums: $(2) FORCE
+	$$(call write_sums,$(SHARED_INPUTS) $(SCRIPT_DIR)/$(1).tcl $(2))
+
+$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).sums
+	cd $(RESULTS_DIR) && STAGE_INPUT=$(strip $(2)) \
+	  $$(call pnr_stage,$(SCRIPT_DIR)/$(1).tcl,$(RESULTS_DIR)/$(1).log)
+
+$(1): $(RESULTS_DIR)/$(1).odb
+.PHONY: $(1)
+endef
+
+$(eval $(call stage_rules,floorplan,$(NETLIST)))
+$(foreach index,$(shell seq 2 $(words $(STAGES))),$(eval $(call stage_rules,$(word $(index),$(STAGES)),\
+  $(RESULTS_DIR)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
+
+# PICTURE
+PICTURE_STAGE ?= groute
+picture:
+	cd $(RESULTS_DIR) && PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+
+clean_layout:
+	rm -rf $(RESULTS_DIR)
+
+.PHONY: picture clean_layout FORCE
+FORCE:
