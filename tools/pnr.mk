@@ -1,4 +1,5 @@
-# Place and route runs on laypnr. A stage is one Tcl script in OpenROAD's commands.
+# PLACE AND ROUTE
+# Each stage of the layout flow is one Tcl script in OpenROAD's commands, run by laypnr.
 PNR_EXE ?= laypnr
 PNR_THREADS ?= 4
 PNR_CPUS ?= 0-3
