@@ -32,21 +32,25 @@ First review
        no ready, so one answer is lost.
      - high
      - The S5 slot is owned from the S1 grant through a per-port occupancy
-       register. A walk response takes any empty slot, and once it has waited
-       the arbiter withholds the next grant of that port.
-     - ``+test=conflicts``: bank conflicts, fills and walk completions on one
+       register. A walk response takes any empty slot, and on the first cycle
+       that it finds its slot taken the arbiter withholds one grant of that
+       port.
+     - ``test=conflict``: bank conflicts, fills and walk completions on one
        port at full rate
-     - test written, result pending
+     - passes, ``test=conflict`` (bench, commit c42f22b)
    * - 2
      - The miss-queue stop rule counted only S1 to S4 against eight entries. At
        two misses a cycle behind a blocked head, up to 14 lookups can still
        miss into 3 to 8 free entries, so misses are dropped.
      - high
-     - 16 entries. The arbiter grants only while the free entries cover S1 to
-       S4 plus the grants of the cycle, and the port queues absorb the stall.
-     - ``+test=missflood`` with the queue-never-overflows assertion, and the
-       Murphi pipeline model
-     - test written, result pending
+     - 16 entries. The arbiter grants only while the free entries cover the
+       lookups in S2 to S4, the misses being pushed from S5 and the grants of
+       the cycle, and the port queues absorb the stall.
+     - ``test=walkers``: every walker busy and misses on both ports until the
+       ports push back, each accepted lookup answered. The Murphi pipeline
+       model also covers it.
+     - passes, ``test=walkers`` (bench, commit c42f22b). The Murphi model
+       is not run yet.
    * - 3
      - Walks latched the live ROOT register. A walk that starts between the
        ROOT_LO and ROOT_HI writes uses a mixed root, and a control reset alone
@@ -56,9 +60,9 @@ First review
      - ROOT_LO is staged and the ROOT_HI write commits both halves into a
        core-domain register that the control reset leaves alone. STATUS.idle
        and a context-switch sequence are specified.
-     - ``+test=root`` (ROOT rewritten in mid-traffic) and ``+test=axireset``
-       (control reset in mid-traffic)
-     - test written, result pending
+     - ``test=root``: ROOT rewritten in mid-traffic, then a control reset in
+       mid-traffic
+     - passes, ``test=root`` (bench, commit c42f22b)
    * - 4
      - A core reset alone left the L2 side holding credits and outstanding
        reads. After the reset the MMU has no credits and hangs, or a stale line
@@ -68,9 +72,10 @@ First review
      - New output ``l2_link_up``, low through the core reset and the sweep.
        The L2 side drops reads and credits when it falls, and the MMU ignores
        credits and beats while it is low.
-     - ``+test=resets`` (core reset during outstanding walks, credit in the
-       first cycle after the link rises) and ``+test=minreset``
-     - test written, result pending
+     - ``test=core_reset`` (core reset during outstanding walks, a single
+       credit in the first cycle after the link rises) and ``test=resets``
+       (resets of minimum length)
+     - passes, ``test=core_reset`` and ``test=resets`` (bench, commit c42f22b)
    * - 5
      - ``clk_axi`` took its phase from a synchronised reset release. If the
        master and the MMU resolve the release one core cycle apart, every
@@ -79,9 +84,11 @@ First review
      - high
      - New timed input ``clk_axi_phase``, flopped once as the enable of the
        divider gate. The divider has no reset and runs through both resets.
-     - ``+test=axireset`` and ``+test=minreset`` with AXI4-Lite traffic, and
-       sign-off timing of the AXI4-Lite ports against ``clk_axi``
-     - test written, result pending
+     - ``test=resets`` (both resets at minimum length in each cycle of an
+       AXI4-Lite transfer) and ``test=root`` (control reset in mid-traffic),
+       and sign-off timing of the AXI4-Lite ports against ``clk_axi``
+     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b).
+       Sign-off timing is not run yet.
    * - 6
      - The victim order took an invalid way before the way holding the same
        page. A late miss that starts a second walk for a page already present,
@@ -91,17 +98,20 @@ First review
      - Same page first, then invalid or parity-failed, then round-robin. No
        fill read starts in a bank or the walk cache while an earlier fill
        write there is pending.
-     - no-duplicate assertion on each fill in ``+test=workload`` and
-       ``+test=missflood``, and the Murphi message model
-     - test written, result pending
+     - ``test=duplicate``: a second walk to a page already in its set, then
+       every page of the full set must hit. The Murphi message model also
+       covers it.
+     - passes, ``test=duplicate`` (bench, commit c42f22b). The Murphi model
+       is not run yet.
    * - 7
      - Halving the predictor counters leaves every distance below 4 for good,
        so a downward sweep after an upward one is never prefetched again.
      - medium
-     - One leaf line in 16 harvests every valid neighbour.
-     - ``+test=predictor``: upward then downward sweep, prefetch hits must
+     - A forced leaf harvests every valid neighbour. The plan forced one leaf
+       in 16, and the RTL forces one in 15 (row D).
+     - ``test=predictor``: upward then downward sweep, prefetch hits must
        recover
-     - test written, result pending
+     - passes, ``test=predictor`` (bench, commit c42f22b)
    * - 8
      - M5 and M7 are vertical, so M6 is the only east-west layer over the
        93.6 um macro stacks. The buses at the cut beside the centre needed
@@ -113,7 +123,7 @@ First review
        freeze.
      - global-route run of the first floorplan in runs/, with its congestion
        report and the M6 track count at the cut
-     - test written, result pending
+     - run pending
    * - 9
      - The read-modify-write TLB fill took two bank slots, and the
        requirements give a fill one write slot.
@@ -121,8 +131,9 @@ First review
      - The fill read goes to the half of the bank that no lookup reads in that
        cycle, so only the write takes the slot. It displaces a lookup only
        after 16 cycles of waiting.
-     - ``+test=workload``: lookup slots lost per fill in the sustained run
-     - test written, result pending
+     - ``test=workload``: lookup slots lost per fill in the sustained run
+     - passes, ``test=workload`` (bench, commit c42f22b), 109 lookup slots
+       lost for 580 fills
    * - 10
      - 600 by 120 um gives about 56% utilization, not 62%.
      - medium
@@ -130,7 +141,7 @@ First review
        macros. The outline is fixed at freeze from the area of the scan
        netlist.
      - utilization of the placed design, from the utilization script
-     - test written, result pending
+     - run pending
    * - 11
      - The plan allowed 70 ps of flop overhead. The ASAP7 scan flop at SS has
        about 90 ps clock to QN, an inverter and about 25 ps setup, so a stage
@@ -141,7 +152,7 @@ First review
        the mean clock arrival, so only the derated share counts, and that part
        does not hold.
      - placed and routed timing at SS with scan flops
-     - test written, result pending
+     - run pending
 
 Not proved but noted: the insertion delay to the far banks is estimated at
 350 to 370 ps against 380 ps, and static IR drop cannot be judged before the
@@ -172,9 +183,9 @@ the specification.
      - A core-domain ``root_valid``, cleared by the core reset and set by the
        ROOT_HI commit. Lookups are accepted only while ``enable`` and
        ``root_valid`` are set.
-     - ``+test=resets`` (core-only reset, lookups offered before ROOT is
-       written) and ``+test=root``
-     - test written, result pending
+     - ``test=root`` (core reset alone with enable set, lookups offered before
+       ROOT is written) and ``test=core_reset``
+     - passes, ``test=root`` and ``test=core_reset`` (bench, commit c42f22b)
    * - B
      - A flush dropped ``l2_link_up`` for the sweep, and the L2 side dropped
        its credits, but the MMU kept its own count. After the flush it sent
@@ -182,8 +193,9 @@ the specification.
      - high
      - The credit count is held at zero whenever ``l2_link_up`` is low, for a
        flush sweep as for a reset.
-     - ``+test=flush``
-     - test written, result pending
+     - ``test=flush`` (a burst of misses after a flush, with fewer L2 buffers
+       than walkers)
+     - passes, ``test=flush`` (bench, commit c42f22b)
    * - C
      - Neighbour PTEs that a demand walk must fault on (invalid, reserved or
        pointer) could be harvested into the prefetch buffer and returned as
@@ -191,5 +203,52 @@ the specification.
      - high
      - A neighbour is harvested only if its demand walk would return a
        translation without a fault.
-     - ``+test=faults``
-     - test written, result pending
+     - ``test=faults``
+     - passes, ``test=faults`` (bench, commit c42f22b)
+
+Findings on the RTL
+===================
+
+Two more findings came from the bench and from timing of the RTL. Both are
+fixed in the RTL and in *Mayon-MMU specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 7 28 15 8
+
+   * - row
+     - found by
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D
+     - bench
+     - With one forced leaf in 16, the forced leaf of a downward sweep always
+       fell on the same page of each line, whose neighbours were already
+       present. The negative distances never trained again, and
+       ``test=predictor`` saw 0 prefetch hits in the last 8 lines.
+     - medium
+     - One leaf in 15 is forced, so the forced page moves along the lines.
+       The leaf count is cleared by the core reset and by
+       ``predictor_reset``. The sweep recovers to 34 of 56 prefetch hits in
+       its last 8 lines. Halving every counter when one saturates keeps the
+       other distances below 4, and the specification states this limit.
+     - ``test=predictor``: at least 4 prefetch hits a line in the last 8
+       lines, and three times those of the first 8
+     - passes, ``test=predictor`` (bench, commit c42f22b)
+   * - E
+     - timing
+     - The control reset was synchronised on ``clk``, but ``axi_aresetn`` is
+       budgeted at 950 ps against ``clk_axi``, the clock of the master that
+       drives it. In synthesis of the RTL at commit ef08da7 the synchroniser
+       on ``clk`` left 2 ps.
+     - high
+     - Fixed. ``axi_aresetn`` passes a two-flop synchroniser on ``clk_axi``
+       and needs no timing exception. The minimum length stays 8 ``clk``
+       cycles (4 ``clk_axi`` cycles).
+     - ``test=resets`` and ``test=root`` at minimum length, and sign-off
+       timing of ``axi_aresetn`` against ``clk_axi``
+     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b).
+       Sign-off timing is not run yet.

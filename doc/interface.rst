@@ -98,8 +98,10 @@ name               width  dir  meaning
 =================  =====  ===  =====================================================
 
 The slave takes one write and one read at a time. AW and W may arrive in
-either order and are accepted together in one cycle, and B follows in a later
-cycle. A read takes AR, and R follows in the next cycle or later. The next
+either order. ``axi_awready`` and ``axi_wready`` rise together one
+``clk_axi`` cycle after both valids are seen high, and B follows in a later
+cycle. ``axi_arready`` rises one ``clk_axi`` cycle after ``axi_arvalid``, and
+R follows in the next cycle or later. The next
 write (or read) is accepted only after the B (or R) handshake of the previous
 one. Unmapped addresses read 0, ignore writes and answer OKAY.
 
@@ -216,12 +218,13 @@ Credits
 -------
 
 The MMU keeps a credit count, 0 after reset. In each cycle with
-``l2_link_up`` = 1, ``l2_credit`` = 1 adds one credit, usable from the next
-cycle. A request (``l2_req_valid`` = 1 for one cycle) is sent only when the
-count is at least 1 at the start of the cycle, and spends one. At most one
-request is sent per cycle. The L2 side must never hold more than 16 credits
-granted and unspent. While ``l2_link_up`` is 0 the count is held at 0 and
-``l2_credit`` is ignored.
+``l2_link_up`` = 1, ``l2_credit`` = 1 adds one credit. The MMU registers the
+pin first, so a credit given in cycle k can be spent from cycle k+2, and the
+earliest request it pays for is on the pins in cycle k+3. A request
+(``l2_req_valid`` = 1 for one cycle) spends one credit, and at most one
+request is sent per cycle. The count saturates at 16, so the L2 side must
+never hold more than 16 credits granted and unspent. While ``l2_link_up`` is
+0 the count is held at 0 and ``l2_credit`` is ignored.
 
 The L2 side drops its outstanding reads and its credit count when
 ``l2_link_up`` falls, and grants credits only while it is 1. A credit given in
@@ -257,7 +260,7 @@ offset  register   field                bits   access  reset      meaning
 0x00    CTRL       walk_cache_enable    2      RW      1 control  probe and fill the walk cache
 0x00    CTRL       flush                3      W1      0          writing 1 starts a flush, reads 0
 0x00    CTRL       fill_threshold       5:4    RO      0          reserved for stepping B, reads 0, writes ignored
-0x00    CTRL       predictor_reset      6      W1      0          writing 1 sets all predictor counters to 4, reads 0
+0x00    CTRL       predictor_reset      6      W1      0          writing 1 sets all predictor counters to 4 and restarts the forced-harvest count, reads 0
 0x04    STATUS     init_done            0      RO      0 core     init sweep finished since the last core reset
 0x04    STATUS     flush_busy           1      RO      0 core     a flush is waiting or sweeping
 0x04    STATUS     idle                 2      RO      1 core     no lookup, miss, walk or fill in flight
@@ -276,8 +279,10 @@ CTRL
 
 A CTRL write sets enable, prefetch_enable and walk_cache_enable to the
 written bits, and issues a flush or a predictor reset for each of bits 3 and
-6 that is 1. A flush that arrives while a flush or the init sweep is running
-is absorbed by it.
+6 that is 1. A flush written while an earlier flush still waits for the block
+to drain is absorbed by it. A flush written during a sweep (the init sweep or
+the sweep of a flush) gets a full flush of its own, and ``flush_busy`` stays
+set until that flush ends.
 
 Changes of ``prefetch_enable`` and ``walk_cache_enable`` apply to harvest
 decisions and probes made after the change, and may or may not apply to a
@@ -324,7 +329,7 @@ index  offset  counter                 counts
 7      0x5C    L2 reads                requests sent on ``l2_req_valid``
 8      0x60    TLB fills               entries written into the TLB
 9      0x64    prefetch fills          entries written into the prefetch buffer
-10     0x68    parity errors           lookups that found a parity-failed TLB way or prefetch-buffer entry
+10     0x68    parity errors           lookups that saw a parity failure in any of the four TLB ways read or in either prefetch-buffer word, tag match not required (0 to 2 a cycle)
 11     0x6C    fill-backlog cycles     cycles with at least 3 walkers holding lines with fills pending
 =====  ======  ======================  ================================================================
 
@@ -334,22 +339,23 @@ misses = walks + merges.
 Reset behaviour
 ===============
 
-The resets are asynchronous at the ports and synchronised on ``clk``. The
-minimum lengths are rst_n low for 8 ``clk`` cycles and axi_aresetn low for 8
-``clk`` cycles (4 ``clk_axi`` cycles), derived in *Mayon-MMU specification*,
-section Minimum reset lengths. The outputs behind a reset take their reset
-values within 5 ``clk`` cycles of ``rst_n`` falling (7 ``clk`` cycles of
-``axi_aresetn`` falling for the AXI4-Lite outputs) and hold them until the
-reset ends. In test mode the resets act directly, without the synchronisers.
+The resets are asynchronous at the ports. ``rst_n`` is synchronised on ``clk``
+and ``axi_aresetn`` on ``clk_axi``. The minimum lengths are rst_n low for 8
+``clk`` cycles and axi_aresetn low for 8 ``clk`` cycles (4 ``clk_axi``
+cycles), derived in *Mayon-MMU specification*, section Minimum reset lengths.
+The outputs behind a reset take their reset values within 5 ``clk`` cycles of
+``rst_n`` falling (7 ``clk`` cycles of ``axi_aresetn`` falling for the
+AXI4-Lite outputs) and hold them until the reset ends. In test mode the resets
+act directly, without the synchronisers.
 
 =================  ==================================================  ================================================
 port group         core reset alone                                    control reset alone
 =================  ==================================================  ================================================
-lookup ports       ``req_ready`` 0, ``rsp_valid`` 0. Lookups in        ``enable`` clears, so ``req_ready`` falls.
-                   flight are dropped without a response. After the    Lookups already accepted are answered and walks
-                   reset ``req_ready`` stays 0 through the 128-cycle   run to the end. Acceptance resumes when
-                   sweep and until ROOT_HI is written and enable is    enable is set again.
-                   set.
+lookup ports       ``req_ready`` 0, ``rsp_valid`` 0. Lookups in        ``enable`` clears with the AXI4-Lite outputs,
+                   flight are dropped without a response. After the    and ``req_ready`` falls at most 2 ``clk``
+                   reset ``req_ready`` stays 0 through the 128-cycle   cycles later. Lookups already accepted are
+                   sweep and until ROOT_HI is written and enable is    answered and walks run to the end. Acceptance
+                   set.                                                resumes when enable is set again.
 L2 port            ``l2_link_up`` 0, ``l2_req_valid`` 0, inputs        no effect
                    ignored. The link rises after the init sweep with
                    a credit count of 0.
@@ -373,9 +379,10 @@ Where requests meet
 ===================
 
 Two lookups, one bank
-    Two port heads that want one bank in one cycle are served one after the
-    other. The port that lost the previous such conflict wins, and after reset
-    port 0 wins first. Both lookups are answered.
+    Two port heads that want one bank in one cycle, or that meet on the last
+    free entry of the miss queue, are served one after the other. The port
+    that lost the previous such conflict wins, and after reset port 0 wins
+    first. Both lookups are answered.
 
 A fill and a lookup in one set
     Lookups have priority for the bank slot until a fill has waited 16
@@ -386,11 +393,11 @@ A fill and a lookup in one set
 
 Two misses to one page
     Misses to one VPN and ASID merge into one walk, in one cycle or in
-    different cycles, while the walker is busy. The walker stays busy for 8
-    cycles after its TLB fill is written. A miss that comes later starts a
-    second walk, whose fill overwrites the same way, so the TLB never holds a
-    page twice in a set. Misses to one global page with different ASIDs are
-    separate walks.
+    different cycles, while the walker is busy. The walker stays busy for at
+    least 8 cycles after its TLB fill is written. A miss that comes later
+    starts a second walk, whose fill overwrites the same way, so the TLB never
+    holds a page twice in a set. Misses to one global page with different
+    ASIDs are separate walks.
 
 A walk response and a hit on one port
     The hit keeps the response slot it was given at its grant. The walk
@@ -431,7 +438,9 @@ ROOT_HI commit during a core reset
     STATUS.root_valid shows which happened.
 
 A counter clear and an event in one cycle
-    The order is free. The event of the clearing cycle may or may not be
+    The clear wins, and an event that reaches the counter in the cycle of the
+    clear is dropped. Events lag by up to 4 cycles, so the events of the last
+    few cycles before a clear written in mid-traffic may or may not be
     counted.
 
 A read and a write to one register

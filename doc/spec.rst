@@ -4,9 +4,9 @@ Mayon-MMU specification
 
 Mayon-MMU is the second-level translation unit of one server core. It takes
 two lookups per cycle from the load-store unit and answers hits in five cycles
-from a 2,048-entry TLB or a 512-entry prefetch buffer. Misses go to page
-walkers (``NUM_WALKERS``, default 12, legal 4 to 16) that read four-level page
-tables through the L2 cache of the core. The block is built in ASAP7 and
+from a 2,048-entry TLB or a 512-entry prefetch buffer. Misses go to 16 page
+walkers (``NUM_WALKERS``, legal 4 to 16) that read four-level page tables
+through the L2 cache of the core. The block is built in ASAP7 and
 closes at 1.05 GHz at SS, 0.63 V, 100 C.
 
 The design is flat, one level named ``mayon_mmu``, so no hierarchy is timed
@@ -25,7 +25,7 @@ The block has two clocks and two resets.
 item                      name
 ========================  ===================================================
 top module and level      ``mayon_mmu`` (stepping B: ``mayon_mmu_b``)
-sizing parameter          ``NUM_WALKERS``, default 12, legal 4 to 16
+sizing parameter          ``NUM_WALKERS``, default 16, legal 4 to 16
 core clock                ``clk``, 952 ps
 control clock             ``clk_axi``, made by the divider clock gate, 1,904 ps
 core reset                ``rst_n``, active low
@@ -85,28 +85,34 @@ the grant to the dequeue stays short.
 
 The bank returns only hit, miss and the selected entry. The request itself
 (VPN, ASID, port, tag) stays on the north side in ``req_pipe``, a per-port
-four-stage shift register beside the arbiter, and a copy goes to the miss
-queue from S4. No request field travels back along the block.
+three-stage shift register (S2 to S4) beside the arbiter, and a copy goes to
+the miss queue from S4. No request field travels back along the block.
 
-Two port heads that want one bank in one cycle are resolved in favour of the
-port that lost the previous such conflict. After reset port 0 wins first.
-Lookups have priority over fills for the bank slot, with the exception given
-under `TLB fills`_.
+Two port heads that meet on one bank, or on the last free miss-queue entry,
+are served one at a time. A priority bit picks the winner and flips each time
+one port loses to the other. After reset port 0 wins first. Lookups have
+priority over fills for the bank slot, and a fill takes the slot in any cycle
+in which no lookup was granted to its bank. The exception, an urgent fill, is
+given under `TLB fills`_.
 
 Response slots
 --------------
 
-The S5 slot of a port belongs to the lookup granted for that port four cycles
-earlier. A per-port four-stage occupancy register records each S1 grant, and
-its bit clears when S3 finds a miss. Bank conflicts and fills can hold a
-lookup between S0 and S1, so the slot is taken at the grant and not at
-acceptance.
+The S5 slot of a port is its response register, and it belongs to the lookup
+granted for that port four cycles earlier. The arbiter holds one grant bit
+per port for each of S2, S3 and S4. In S4 the slot counts as taken only when
+the lookup hit. A miss is seen through the result register of its bank and
+leaves the slot free. Bank conflicts and fills can hold a lookup between S0
+and S1, so the slot is taken at the grant and not at acceptance.
 
 A walk response waits in a one-entry staging buffer per port in
-``rsp_select`` and leaves in any cycle whose S5 slot is empty. Once it has
-waited a cycle, the arbiter withholds the next grant of that port, so a slot
-falls free four cycles later. The response channel has no ready, and this rule
-is what keeps two answers from meeting in one slot.
+``rsp_select`` and is loaded into the response register in any cycle in which
+the S4 lookup of that port did not hit. Once per staged response, on the
+first cycle that it finds its slot taken, the arbiter withholds one S1 cycle
+of that port. The response then leaves at most four cycles after it first
+found the slot taken. A port takes at most one walk response every 2 cycles.
+The response channel has no ready, and these rules keep two answers from
+meeting in one slot.
 
 TLB banks
 =========
@@ -158,14 +164,30 @@ The macros have no write mask, so a TLB fill is a read-modify-write of one
 row. The fill waits in the one-entry fill buffer of the bank. Its read goes to
 the half that holds its set, in a cycle when no lookup reads that half, so it
 costs no lookup slot. The write takes the bank slot, which is the one slot a
-fill is given. A fill that has waited 16 cycles takes the next slot of its
-bank for its read or its write, so sustained hits cannot starve the walkers.
+fill is given. A prefetch-buffer fill needs no read.
+
+=====  ==============================================  ====================
+cycle  TLB fill                                        prefetch-buffer fill
+=====  ==============================================  ====================
+c      taken into the fill buffer                      taken into the fill buffer
+c+1    row read, at the earliest                       slot requested
+c+2    victim chosen, row merged, slot requested       written
+c+3    written, at the earliest
+=====  ==============================================  ====================
+
+A fill read or write that has waited 16 cycles becomes urgent. The arbiter
+then grants no lookup to that bank, and the fill takes the next slot, so
+sustained hits cannot starve the walkers. The bank reports each write to the
+walkers one cycle later (``fill_written``).
 
 The read picks the victim in this order:
 
-1. the way that already holds this page (valid, same tag, same ASID),
-2. an invalid or parity-failed way, lowest first,
-3. the round-robin way of the bank, which advances on each fill that uses it.
+1. a way that already holds this page, that is, valid with good parity, with
+   the same tag, and with the same ASID or the entry global or the fill
+   global,
+2. the lowest invalid or parity-failed way,
+3. the round-robin way of the bank, a 2-bit pointer per bank that advances
+   only when it is used.
 
 No fill read starts in a bank while an earlier write there is pending, so a
 page is never held twice in one set. A fill that finds its page in a way
@@ -208,8 +230,9 @@ bits   field     meaning
 15:0   zero
 =====  ========  ================================================
 
-An entry hits under the same rules as a TLB way, with both words checked for
-parity. A TLB hit wins over a prefetch-buffer hit of the same page. A
+An entry hits when the tag word is valid, the parity of both words is good,
+the VPN matches, and the ASID matches or the G bit of the tag word is set. A
+TLB hit wins over a prefetch-buffer hit of the same page. A
 prefetch-buffer hit answers the lookup and reports its distance to the
 predictor. The entry stays where it is and is not copied into the TLB.
 
@@ -223,16 +246,19 @@ The miss queue holds 16 misses, each made from the request copy in
 ``req_pipe`` and the miss bit of the bank. Up to two enter per cycle (port 0
 ahead of port 1 in one cycle) and up to two move per cycle to the walk table.
 
-The arbiter grants a lookup only while the free entries at the start of the
-cycle are at least the lookups in S1 to S4 plus this cycle's grants. When it
-stops granting, the port queues fill and ready falls, so no miss is dropped.
+The arbiter counts as in flight the lookups in S2 to S4 of both ports and
+the misses being pushed from S5, because any of them may still take an entry
+that the free count (``miss_free``) does not yet show. It allows one grant
+while the in-flight count is below ``miss_free``, and two while the in-flight
+count plus one is below it. When it stops granting, the port queues fill and
+ready falls, so no miss is dropped.
 
 Allocation loop
 ---------------
 
 The walk table keeps, per walker, a busy bit, VPN, ASID and a merge list of
-eight (port, tag) pairs, the first of which is the request that started the
-walk. It sits in flops together at the block centre. In one cycle it takes up
+eight (port, tag) pairs. The demand request that started the walk is in
+slot 0. It sits in flops together at the block centre. In one cycle it takes up
 to two misses from the queue head and:
 
 - compares them with each other and with all busy walkers (VPN and ASID),
@@ -246,8 +272,14 @@ The misses of the next cycle see the updated table. This is the one-cycle
 allocation loop of the requirements, and restructuring it must keep the port
 traces cycle-exact. A miss that finds no free walker, or a full merge list,
 stays at the queue head and holds the misses behind it. Lookups stall only
-when the queue is full. A list entry frees when its response has been handed
-to the port.
+when the queue is full. A list slot frees once its response is loaded into
+the output register of the walk table toward the port, so a list is full
+when eight responses are unsent.
+
+A walker is released when it reports quiet (see `Walkers`_) and its list is
+empty, and the registered retire reaches the walker a cycle later. A merge
+that arrives in the release cycle blocks the release, so the merged request
+is still answered.
 
 Walker bodies (line buffers and walk state machines) lie between the walk
 table and the L2 pins, so the loop does not span them.
@@ -255,10 +287,26 @@ table and the L2 pins, so the loop does not span them.
 Walkers
 =======
 
-A walker latches the core-domain root register when its walk starts, probes
-the walk cache, reads the remaining levels from L2 and keeps the 64-byte leaf
-line. Each walker has at most one L2 read outstanding, tagged with its walker
-number.
+We build 16 walkers, so up to 16 walks run at once. The count comes from
+synthesis of the RTL at commit ef08da7, with the parameter set in a scratch
+copy for 4 and 16 (cell counts from the synthesis log). With the local reset
+registers added at commit c42f22b, 16 walkers gave 78,475 cells.
+
+===============  ======
+``NUM_WALKERS``  cells
+===============  ======
+4                38,897
+12               62,678
+16               76,341
+===============  ======
+
+The plan sized the block at about 82,000 cells (see `Outline`_), and 16
+walkers come nearest to it. Any count from 4 to 16 stays legal.
+
+A walker samples the core-domain root register and ``walk_cache_enable`` when
+its walk starts, probes the walk cache, reads the remaining levels from L2 and
+keeps the last line read. Each walker has at most one L2 read outstanding,
+tagged with its walker number.
 
 The walk runs from the deepest cached pointer:
 
@@ -268,18 +316,24 @@ The walk runs from the deepest cached pointer:
    level-2 PTE and the leaf line to read.
 3. After a second miss, reads of levels 0 to 3 from the root.
 
-Probes are skipped while ``walk_cache_enable`` is 0. The PTE decode and the
-fault rules are given in *Mayon-MMU interface*, section Page tables.
+Both probes are skipped when ``walk_cache_enable`` was 0 at the start of the
+walk. A PTE is a leaf when ``V & (R | (X & !W))``, and ``l2_rsp_error`` on
+either beat of a line gives an access fault. The full decode and the fault
+rules are given in *Mayon-MMU interface*, section Page tables.
 
 At the leaf the walker queues the responses for its demand request and its
 merged requests, the demand TLB fill, walk-cache fills for the pointers it
-read from L2, and prefetch-buffer fills for the neighbours chosen. A fault
-(page fault or access fault) answers all requests on the list and fills
-nothing, the walk cache included.
+read from L2, and prefetch-buffer fills for the neighbours chosen.
+``prefetch_enable`` is sampled at the leaf, and walk-cache fills are made only
+when ``walk_cache_enable`` is 1 at the leaf. A fault (page fault or access
+fault) answers all requests on the list and fills nothing, the walk cache
+included.
 
-A walker stays busy until its fills and responses have drained and eight
-cycles have passed since its demand fill was written. Misses that arrive in
-that time merge and are answered at once from the held line. The eight cycles
+A walker reports quiet when all its fills have been granted and either the
+walk faulted or 8 cycles have passed since its demand fill was written. With
+the release rule of the walk table, a walker is freed about 9 cycles after the
+``fill_written`` pulse of its demand fill. Misses that arrive before the
+release merge and are answered at once from the held result. The eight cycles
 cover a lookup that read the bank before the fill was written. A miss that
 waited longer in the queue can start a second walk for a page already present.
 The fill read then finds the page and overwrites that same way.
@@ -287,16 +341,24 @@ The fill read then finds the page and overwrites that same way.
 L2 port
 -------
 
-``l2_port`` counts credits, at most 16, and sends one request per cycle while
-the count is nonzero. It registers ``l2_link_up`` from ``link_enable``, which
-``core_control`` holds low during the core reset and during each sweep
-(init and flush). While ``l2_link_up`` is low the credit count is held at 0
-and ``l2_credit`` and the ``l2_rsp_*`` inputs are ignored. This holds for a
-flush sweep just as for a reset, so no credit granted before a flush
-survives it. The L2 side drops its reads and credits when the link falls.
+``l2_port`` registers ``l2_credit`` and the ``l2_rsp_*`` inputs first and
+masks them with ``l2_link_up``. A credit pulse is counted in the next cycle
+and can be spent two cycles after the pulse. The count saturates at 16. The
+port sends at most one request per cycle, to a walker chosen round-robin,
+while the count is nonzero.
+
+``l2_link_up`` is ``link_enable`` registered. ``core_control`` sets
+``link_enable`` when the core reset has been released and no sweep runs, so
+the link is down during the core reset and during each sweep (init and
+flush). While ``l2_link_up`` is low the credit count is held at 0 and the
+inputs are ignored. This holds for a flush sweep just as for a reset, so no
+credit granted before a flush survives it. The L2 side drops its reads and
+credits when the link falls.
 
 Beats are captured into the line buffer of the walker named by
-``l2_rsp_id``. The line buffers are clock-gated per beat half.
+``l2_rsp_id``. The buffer keeps only the flags and the PPN of each PTE (48 of
+64 bits), because the page-table format ignores the other bits. A walker
+therefore holds 2 x 192 flops of line, clock-gated per beat half.
 
 Walk cache
 ==========
@@ -318,19 +380,30 @@ bits     field        meaning
 =======  ===========  =====================================================
 127      valid
 126      level        1: points to a level-3 table, 0: to a level-2 table
-125:99   prefix       ``vpn[35:9]``, with bits 107:99 written 0 for level 0
+125:99   tag          ``vpn[35:9]``, with bits 107:99 written 0 for a level-2
+                      pointer
 98:83    asid
 82:43    ppn          PPN of the table pointed to
 42       tag parity   even, over bits 127:83
-41       data parity  even, over bits 82:43
+41       data parity  even, over the PPN (bits 82:43)
 40:0     zero
 =======  ===========  =====================================================
 
-The walk cache has one access per cycle, shared round-robin by the walkers for
-probes and fill reads and writes. Fills are read-modify-write with the victim
-order of the TLB, and no fill read starts while an earlier fill write is
-pending. Fills are made only while ``walk_cache_enable`` is 1. The entries
-stay in place when the bit is cleared.
+A way of the set hits when it is valid, both parity bits check, and level,
+tag and ASID match. The macros have one access per cycle, given in this
+order:
+
+1. the sweep,
+2. the write of a fill whose row has been read,
+3. a read for the walker picked round-robin among those probing or filling.
+
+A probe answers 3 cycles after its grant, on a result bus that every walker
+watches. A fill reads the set and writes the merged row back with the victim
+order of the TLB: the same entry, then the lowest invalid or parity-failed
+way, then a round-robin pointer shared by all sets, which advances only when
+it is used. No fill is granted while an earlier fill is between its read and
+its write, so a pointer is never held twice. The entries stay in place when
+``walk_cache_enable`` is cleared.
 
 Harvest and predictor
 =====================
@@ -350,11 +423,15 @@ and no prefetch-buffer entry can answer a lookup that a walk would fault.
 A neighbour fill goes to the prefetch buffer of bank ``j[1:0]`` at index
 ``{vpn[8:3], j[2]}``. The demand fill goes to the TLB.
 
-A 4-bit leaf counter, cleared by the core reset, advances on each level-3
-demand leaf that translates without a fault. A leaf that finds it at 0 is a
+A 4-bit leaf count runs from 0 to 14. It advances on each level-3 demand
+leaf that translates without a fault while ``prefetch_enable`` is 1, and the
+core reset and ``predictor_reset`` clear it. A leaf that finds it at 0 is a
 forced harvest and takes all neighbours that pass the fault rule, whatever
-the counters say. One leaf in 16 is forced, so a distance whose counter has
-dropped below 4 can train again.
+the counters say. One leaf in 15 is forced, so a distance whose counter has
+dropped below 4 can train again. A sweep walks the eight pages of a line, and
+with a period of 16 the forced leaf of a downward sweep fell on the same page
+of every line, whose neighbours were already present (see *Mayon-MMU design
+review*, section Findings on the RTL).
 
 The predictor keeps 14 four-bit counters for distances -7 to -1 and +1 to +7.
 The core reset and ``predictor_reset`` set them all to 4. In each cycle each
@@ -362,6 +439,14 @@ prefetch-buffer hit (at most one per bank) adds 1 to the counter of its distance
 If any counter reaches 15 in that update, all 14 are halved (shifted right by
 one) in the same update. Harvest decisions use the counter values at the start
 of the cycle.
+
+Recovery after a change of direction is partial. Halving every counter when
+one saturates keeps the others below 4, so those distances are harvested only
+on forced leaves. In ``test=predictor`` (bench, commit
+c42f22b) the downward sweep after an upward one gets 34 of the 56 possible
+prefetch hits in its last 8 lines, about 4 of the 7 neighbours of a line,
+against 0 with a period of 16. ``predictor_reset`` restores every distance at
+once.
 
 Fill network
 ============
@@ -388,11 +473,15 @@ section Registers.
 Commands from the control domain to the core domain (flush, predictor reset,
 ROOT commit, counter clear with a 4-bit index) are toggles. The data they
 carry stays in ``clk_axi`` flops while the toggle travels, and
-``core_control`` acts once on each toggle change. While the core reset is
-active the receivers copy the toggles instead of acting on them. The control
-reset clears the toggles and, in the same reset, the copies held by the
-receivers. So a command in flight when either reset starts is dropped, and a
-control reset never creates a command.
+``core_control`` acts once on each toggle change. Both resets clear the
+toggles. The core reset also clears the copies held by the receivers, and
+during a control reset the copies follow the toggles down while the receivers
+ignore every change. So a command in flight when either reset starts is
+dropped, and neither reset creates a command.
+
+The slave raises ``awready`` and ``wready`` together one ``clk_axi`` cycle
+after it sees both AW and W valid, and ``arready`` one cycle after AR valid.
+B and R come from registers. Address bits 1:0 are ignored.
 
 Root and acceptance
 -------------------
@@ -410,14 +499,23 @@ Init and flush
 --------------
 
 When the core reset ends, the sequencer sweeps rows 0 to 127 in 128 cycles.
-Row ``r`` is written invalid in all TLB and walk-cache macros
-(``r < 64``) and in all prefetch-buffer macros. Then ``init_done`` is set.
+Row ``r`` is written with all-zero words (invalid, with good parity) in all
+TLB and walk-cache macros (``r < 64``) and in all prefetch-buffer macros. The
+banks and the walk cache register the sweep, so row ``r`` is written one cycle
+after ``sweep_row`` is ``r``. Then ``init_done`` is set.
 
-A flush sets ``flush_busy`` and stops acceptance. It waits for ``lookup_idle``
-and ``miss_idle`` (nothing in the port queues, S1 to S5, the bank fill
-buffers, the miss queue or the walkers), sweeps the same 128 rows, and clears
-``flush_busy``. ``link_enable`` is 0 during both sweeps. A flush command that
-arrives while a flush or the init sweep runs is absorbed by it.
+A flush sets ``flush_busy`` and stops acceptance. Ready at the ports and the
+idle flags are registered, so a lookup can still enter a few cycles after
+acceptance stops. The drain therefore waits at least 8 cycles before it
+trusts ``lookup_idle`` and ``miss_idle`` (nothing in the port queues, S1 to
+S5, the bank fill buffers, the miss queue or the walkers). It then sweeps the
+same 128 rows and clears ``flush_busy``. ``link_enable`` is 0 during both
+sweeps.
+
+A flush written while an earlier flush still waits for idle is absorbed by
+it. A flush written during a sweep (init or flush) is not served by that
+sweep, because the sweep began before the write, so it gets a full drain and
+sweep of its own. ``flush_busy`` stays set until that second sweep ends.
 
 A context switch clears ``enable``, waits for STATUS.idle, writes ROOT and
 sets ``enable``. Entries are tagged by ASID, so only a reused ASID needs a
@@ -442,21 +540,46 @@ is ``phase_q``, the timed input ``clk_axi_phase`` flopped once on ``clk``. When
 rises at the next one. The clock controller of the chip drives the phase so
 that ``clk_axi`` rises on every second edge of ``clk``, in step with the
 AXI4-Lite master. The phase flop has no reset, so the divider runs through both
-resets. It is the one flop of the design without a reset.
+resets.
 
 In test ``test_mode`` drives the gate test enable, so all flops see ``clk``.
 
 Synchronisers
 -------------
 
-``rst_n`` and ``axi_aresetn`` each pass a two-flop synchroniser on ``clk``,
-placed at the west end beside the pins. The synchronisers have no reset of
-their own. Their first stages are not scanned. All other flops have a
-synchronous reset, and the clock gates are forced open while their reset is
-active so that gated flops see it.
+``rst_n`` passes a two-flop synchroniser on ``clk`` and ``axi_aresetn`` one on
+``clk_axi``, both at the west end beside the pins. The control reset is
+synchronised on ``clk_axi`` because its port is budgeted at 950 ps against
+``clk_axi``, the clock of the master that drives it. In synthesis of the RTL
+at commit ef08da7 a synchroniser on ``clk`` left 2 ps on that input (see
+*Mayon-MMU design review*, section Findings on the RTL).
+
+The synchronised core reset is registered once more beside each unit that
+uses it:
+
+- each TLB bank, and the north side of the lookup unit (port queues, bank
+  arbiter, request shift registers, response select),
+- each walker,
+- the walk table region (miss queue, walk table, predictor),
+- the walk cache, L2 port and fill arbiters,
+- the core control and the counters.
+
+In the same synthesis run one net from the synchroniser to every flop of the
+block left -207 ps, and the local copies take that net apart. Every unit sees
+the same reset pulse one cycle later. The core control is delayed with the
+banks, so the first sweep row still reaches every bank after its own reset has
+ended. The command toggles of the AXI slave are cleared by the synchronised
+core reset directly, at ``clk_axi`` edges.
+
+The synchroniser stages, the local reset registers and the phase flop have no
+reset of their own. The first synchroniser stages are not scanned. All other
+flops have a synchronous reset, and the clock gates are forced open while
+their reset is active so that gated flops see it. A gate latch passes the
+forced enable in the low phase of the clock, so gated flops are reset at the
+same edge as the others.
 
 In test mode the synchronisers are bypassed and the ports drive the internal
-resets directly.
+resets directly. The local registers stay in the path.
 
 Reset of one domain
 -------------------
@@ -477,52 +600,62 @@ each port is given in *Mayon-MMU interface*, section Reset behaviour.
 Minimum reset lengths
 ---------------------
 
-A pulse of L cycles on a reset port gives an internal reset of at least L-1
-cycles, because the first synchroniser stage can miss the first low sample.
-Assertion reaches the flops two or three cycles late, which does not shorten
-the pulse.
+For the core reset, a pulse of L cycles on ``rst_n`` gives a synchronised
+reset of at least L-1 cycles, because the first stage can miss the first low
+sample. The local registers delay it by one cycle without shortening it. The
+unit flops are reset at the fourth ``clk`` edge after ``rst_n`` falls, or the
+fifth when the first sample is missed, so the outputs take their reset values
+within 5 ``clk`` cycles. Release reaches the units three or four cycles after
+``rst_n`` rises, and the init sweep starts then.
 
-For the core reset the internal pulse must contain:
+The synchronised core reset must contain:
 
-=====================================================  ==========
-what must clear                                        clk cycles
-=====================================================  ==========
-clock-gate enables forced open through the ICG latch   1
-reset edge for all core flops, gated or not            1
-=====================================================  ==========
+=========================================================  ==========
+what must clear                                            clk cycles
+=========================================================  ==========
+reset edge for all core flops, gated or not                1
+a ``clk_axi`` edge, which clears the command toggles       2
+=========================================================  ==========
 
-After the second cycle ready, ``rsp_valid``, ``l2_link_up`` and
-``l2_req_valid`` are low.
-
-With the cycle the synchroniser can lose, ``rst_n`` needs 3 cycles. The
-handshakes behind it clear in those cycles. The lookup pipeline and the miss
-side are flops, the L2 side sees ``l2_link_up`` low for the whole sweep (at
-least 128 cycles), and the command receivers copy the toggles. We specify
+Two cycles always contain one ``clk_axi`` edge, so the second row covers the
+first. With the cycle the synchroniser can lose, ``rst_n`` needs 3 cycles.
+The handshakes behind it clear in those cycles. The lookup pipeline and the
+miss side are flops, the L2 side sees ``l2_link_up`` low for the whole sweep
+(at least 128 cycles), and the command receivers are cleared. We specify
 **rst_n low for at least 8 clk cycles**, the length of the control reset, so
 one reset controller can release both after the same count. The other 5
 cycles are margin.
 
-The control-domain flops see the internal reset only at ``clk_axi`` edges,
-one in two ``clk`` edges. The divider keeps running through the reset, so
-those edges are always there. An internal pulse of L-1 ``clk`` cycles
-contains at least floor((L-1)/2) ``clk_axi`` edges, and it must contain:
+The control reset is sampled only at ``clk_axi`` edges, one in two ``clk``
+edges. The divider keeps running through the reset, so those edges are always
+there. A pulse of L ``clk`` cycles on ``axi_aresetn`` covers at least
+floor(L/2) ``clk_axi`` edges. The first stage can miss the first of them, so
+the synchronised control reset is low for at least floor(L/2) - 1 ``clk_axi``
+edges. The control flops are reset at the third ``clk_axi`` edge after
+``axi_aresetn`` falls, or the fourth when the first sample is missed, which is
+about 6 ``clk`` cycles at most. The control domain has no clock gates of its
+own. The synchronised control reset must contain:
 
-=====================================================  =============
-what must clear                                        clk_axi edges
-=====================================================  =============
-clock-gate enables forced open through the ICG latch   1
-reset edge for all control flops                       1
-AXI4-Lite outputs seen low by the master               1
-=====================================================  =============
+=========================================================  =============
+what must clear                                            clk_axi edges
+=========================================================  =============
+reset edge for all control flops, the toggles included     1
+cleared toggles copied, AXI4-Lite outputs seen low         1
+=========================================================  =============
 
-The second edge sets the AXI4-Lite outputs low, clears ``enable`` and abandons
-a transfer in progress. The master samples on ``clk_axi``, so the third edge is
-the one at which it sees the outputs low before the release.
+The first edge sets the AXI4-Lite outputs low, clears ``enable`` and the
+toggles, and abandons a transfer in progress. The receivers copy the cleared
+toggles one ``clk`` cycle later while they still ignore changes, and the
+reset must still be low then, or the change of a toggle would be taken as a
+command. The master samples on
+``clk_axi``, so the second edge is also the one at which it sees the outputs
+low before the release.
 
-Three edges need L-1 >= 6, so L >= 7 ``clk`` cycles. The AXI4-Lite master
-counts its reset in whole ``clk_axi`` cycles, and we specify
-**axi_aresetn low for at least 8 clk cycles (4 clk_axi cycles)**. The internal
-control reset is then low for at least 3 ``clk_axi`` edges.
+Two edges need floor(L/2) - 1 >= 2, so L >= 6 ``clk`` cycles. The AXI4-Lite
+master counts its reset in whole ``clk_axi`` cycles, and we specify
+**axi_aresetn low for at least 8 clk cycles (4 clk_axi cycles)**. The
+synchronised control reset is then low for at least 3 ``clk_axi`` edges, one
+more than needed.
 
 Floorplan
 =========
