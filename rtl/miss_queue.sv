@@ -27,6 +27,7 @@ module miss_queue
   logic [DEPTH-1:0] read_first_q;     // one-hot head pointer
   logic [DEPTH-1:0] read_second;
   logic [DEPTH-1:0] read_third;
+  logic [DEPTH-1:0] read_fourth;
   logic [DEPTH-1:0] write_first_q;    // one-hot tail pointer
   logic [DEPTH-1:0] write_second;
   logic [DEPTH-1:0] write_third;
@@ -44,13 +45,20 @@ module miss_queue
   logic             push_both;
   logic [1:0]       push_count;
   logic [1:0]       pop_count;
-  logic [REQ_W-1:0] head_first;
-  logic [REQ_W-1:0] head_second;
+  logic [REQ_W-1:0] head_q [2];       // copies of the two oldest entries
+  logic             head_clock;
+  logic [DEPTH-1:0] read_at [4];
+  logic [REQ_W-1:0] stored [4];       // the four oldest entries
+  logic [3:0]       land_write;
+  logic [3:0]       land_first;
+  logic [REQ_W-1:0] landed [4];       // the same after this cycle's pushes
+  logic [REQ_W-1:0] head_next [2];
 
   // POINTER NEIGHBOURS
   // A one-hot pointer advances by a rotation, which is wiring only.
   assign read_second = {read_first_q[DEPTH-2:0], read_first_q[DEPTH-1]};
   assign read_third = {read_second[DEPTH-2:0], read_second[DEPTH-1]};
+  assign read_fourth = {read_third[DEPTH-2:0], read_third[DEPTH-1]};
   assign write_second = {write_first_q[DEPTH-2:0], write_first_q[DEPTH-1]};
   assign write_third = {write_second[DEPTH-2:0], write_second[DEPTH-1]};
 
@@ -123,28 +131,85 @@ module miss_queue
   assign miss_free = free_q;
   assign empty = ~|valid_q;
 
-  // HEAD READ
+  // HEAD REGISTERS
+  // The head registers load the entries that the read pointer will select after this cycle's
+  // pops and pushes, so the walk table compares flop outputs. They match the entries under
+  // the pointer in every cycle, stale ones included.
+  assign read_at[0] = read_first_q;
+  assign read_at[1] = read_second;
+  assign read_at[2] = read_third;
+  assign read_at[3] = read_fourth;
+
+  assign stored[0] = head_q[0];
+  assign stored[1] = head_q[1];
+
   select_mux #(
     .COUNT (DEPTH),
     .WIDTH (REQ_W)
-  ) u_head_first (
-    .select (read_first_q),
+  ) u_third (
+    .select (read_third),
     .data   (entry_q),
-    .out    (head_first)
+    .out    (stored[2])
   );
 
   select_mux #(
     .COUNT (DEPTH),
     .WIDTH (REQ_W)
-  ) u_head_second (
-    .select (read_second),
+  ) u_fourth (
+    .select (read_fourth),
     .data   (entry_q),
-    .out    (head_second)
+    .out    (stored[3])
   );
+
+  // pushes into the oldest places
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      land_write[p] = |(entry_write & read_at[p]);
+      land_first[p] = |(write_first_q & read_at[p]);
+      if (!land_write[p])
+        landed[p] = stored[p];
+      else if (land_first[p])
+        landed[p] = push_first;
+      else
+        landed[p] = push_second;
+    end
+
+  // pop shift
+  always_comb
+    if (pop[1]) begin
+      head_next[0] = landed[2];
+      head_next[1] = landed[3];
+    end
+    else if (pop[0]) begin
+      head_next[0] = landed[1];
+      head_next[1] = landed[2];
+    end
+    else begin
+      head_next[0] = landed[0];
+      head_next[1] = landed[1];
+    end
+
+  // An empty queue with no push holds its head registers.
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (push_any | ~empty | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock)
+    if (!rst_n) begin
+      head_q[0] <= '0;
+      head_q[1] <= '0;
+    end
+    else begin
+      head_q[0] <= head_next[0];
+      head_q[1] <= head_next[1];
+    end
 
   assign head_valid[0] = |(valid_q & read_first_q);
   assign head_valid[1] = |(valid_q & read_second);
-  assign head_req[0] = head_first;
-  assign head_req[1] = head_second;
+  assign head_req[0] = head_q[0];
+  assign head_req[1] = head_q[1];
 
 endmodule
