@@ -1,0 +1,45 @@
+# Mayon-MMU: RTL, bench, layout flow and sign-off.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 4
+SIGNOFF_CONFIG ?= signoff/mayon_mmu.toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+include scripts/checks.mk
+
+help:
+	@echo "make test        the CI checks: lock, design, bench, mutants, flow through routing, equivalence, early sign-off, floorplan check"
+	@echo "make bench       bench runs on the RTL through the sign-off command"
+	@echo "make synth       synthesis into build/synth"
+	@echo "make route       the layout flow through detailed routing"
+	@echo "make signoff     everything from a clean checkout to GDS, then the whole sign-off run and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "make model       the protocol models (outside CI)"
+
+# FUNCTION
+.PHONY: bench mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+.PHONY: early
+early: $(RESULTS_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS_DIR)/place.def --out build/signoff/early
+
+.PHONY: test signoff
+test:
+	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
+
+# PORT TRACES AGAINST THE FROZEN RTL
+TRACE_REVISION ?= rtl-freeze
+.PHONY: trace-compare
+trace-compare:
+	bash scripts/trace_compare.sh $(TRACE_REVISION)
