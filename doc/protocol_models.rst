@@ -1,0 +1,260 @@
+Protocol models of miss handling
+================================
+
+Miss handling is where the MMU has ordering rules of its own. A miss can merge into a walk
+in flight, a walker hands its answers and fills to a lookup pipeline that keeps running, and a
+fill rewrites a TLB set that lookups are reading. We checked these rules with two small Murphi
+models before the walk table and walker RTL. Both are in ``model/`` and are run by
+``make model``, which needs the ``rumur`` package. The generated C is compiled with
+``-O2 -mcx16``. Each verifier uses 4 threads and is stopped, as a failure, after five minutes.
+``make model-mutants`` runs the broken variants listed below and fails if any of them passes.
+
+Message model
+-------------
+
+``model/messages.m`` has two ports with two tags each, two walkers, one bank with a single
+two-way set, two pages that both map to that set, a merge list of one and one L2 credit. Every
+agent is a separate set of rules, and every step is one message being sent or taken:
+
+- a lookup reads the set and is answered at once, or its miss joins the miss queue
+- the walk table takes the queue head, merges it into the walker of the same page or starts the
+  lowest free walker, and otherwise leaves it at the head
+- the L2 side grants a credit, takes a read and returns beat 0 then beat 1, either of which may
+  carry an error
+- a walker answers its demand lookup and each merged lookup from its line, offers its fill, and
+  is released once the fill has been written
+- the bank reads the set for a fill (same page first, then an invalid way, then round-robin) and
+  writes it later, with lookups free to run in between
+
+A message that its receiver does not expect in its present state stops the check: a beat for a
+walker that has no read, beat 1 before beat 0, a read without a credit, a credit beyond the L2
+buffer count, a written notice for a walker with no fill, a start for a walker body that is still
+working, and a response for a tag with no lookup.
+
+The properties are:
+
+- every outstanding lookup is held in exactly one place (miss queue, a walker's demand or a merge
+  list), and an answered one in none
+- at most one busy walker per page
+- no page in two ways of the set, and every TLB entry equal to the page table
+- every answer equal to the page table, or an access fault
+- credits, reads and L2 buffers add up to the L2 buffer count
+- from every state a state with no outstanding lookup can be reached (liveness), and no state
+  without an enabled rule
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` is cycle by cycle. One rule is one clock cycle, and its parameters are the
+inputs of that cycle: a lookup or none on each port, and for each walking walker whether its leaf
+line arrives. It holds the port queues with registered ready, the S2 to S5 registers of both
+ports, the S1 arbiter with its alternating conflict priority, the miss queue and its guard, the
+walk table taking two queue heads a cycle, the walk-response drain and staging buffers, the
+withheld grant, the bank fill buffers with the read and write slots, and the 16-cycle urgent rule.
+Page 0 lives in bank 0 and page 1 in bank 1. A lookup's macro access is its S2 cycle, and a fill
+write granted in S1 writes in the next cycle.
+
+It checks that every accepted lookup is held in exactly one place and answered once, that a miss
+queue and a port queue never overflow, one busy walker per page, that merged lookups match their
+walker's page and that walk answers equal the page table. It also checks that a walk response
+never waits more than 6 cycles in staging and a fill never more than 6 cycles in the bank buffer,
+which is the starvation check. A deadlock is a state that every input leaves unchanged.
+
+Left out
+--------
+
+In the message model a lookup reads the set in the step that sends it, and a response, a credit
+or a beat is taken in the step that sends it, because separate channels for them gave more than
+160 million states. Beats are still checked against the walker's state when they arrive. The model
+also leaves out ASIDs and global pages, the walk cache and the upper table levels
+(a walk is one leaf read), superpages and the page faults that come from PTE contents, the
+prefetch buffer, harvest and predictor, parity, the core reset with the link going down, flush
+and sweep, and all timing. The eight-cycle hold becomes "any time after the fill is written", so
+the model also covers a hold that is too short. With two pages and two ways the round-robin
+victim is never reached.
+
+The pipeline model leaves out TLB contents beyond one present bit per page, so it does not check
+for duplicate entries, which the message model does. Each bank is a single half, so a fill read
+needs a cycle without any lookup in its bank (the worst case). The fill arbiter's bus register is
+folded into the step from walker to bank buffer. L2 traffic and walker latency are reduced to the
+nondeterministic leaf arrival, and faults, walk-cache fills and prefetch-buffer fills are not
+modelled. A lookup answers with a ghost copy of its page, which stands for the PPN.
+
+The pipeline model did not fit in five minutes at the sizes of the design, so it was cut down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - pipeline model
+   * - walkers
+     - 12
+     - 2
+   * - miss-queue entries
+     - 16
+     - 2
+   * - merge-list entries
+     - 8
+     - 1
+   * - hold after the demand fill
+     - 8 cycles
+     - 3 cycles
+   * - wait before a fill takes the slot
+     - 16 cycles
+     - 2 cycles
+   * - lookups in flight per port
+     - tag space
+     - 3
+
+A first run with a four-entry queue, an eight-cycle hold and a four-cycle urgent wait passed
+29.4 million states without an error before its five minutes ran out. The guard, the hold and the
+urgent rule are written in terms of these constants, so their logic is the same as in the design,
+but the bounds are only proved for the small sizes. The rumur liveness pass did not finish on the
+pipeline model, so there it is replaced by the stuttering deadlock check and the two waiting
+limits.
+
+Decisions
+---------
+
+The architecture left the following open, and the models were written with these answers. They
+belong in the specification:
+
+- The merge list is part of the walk table, next to the busy bit. A walker body reads it and
+  answers every entry from its line, also after the leaf and after a fault.
+- A walker is released only in a cycle in which no miss merges into it and its merge list is
+  empty. A miss that merges in the release cycle keeps the walker one cycle longer and is answered
+  from the line. Without this rule the merge is lost (pipeline mutant 1 and message mutant 3).
+- A walk that ends in an access fault still answers its merged lookups with the fault, and is
+  released without a fill.
+- The miss-queue guard counts every lookup granted in the previous four cycles (the four
+  registers after the S1 grant) plus this cycle's grants. The miss push is registered after S4, so
+  a lookup can still add an entry in its S5 cycle. Counting only three registers overflows the
+  queue (pipeline mutant 2).
+- When the guard allows only one of two grants, it goes to the port that the alternating conflict
+  priority favours.
+- The withheld grant is set once, in the first cycle in which a staged walk response finds its S5
+  slot taken.
+- A fill holds the bank's fill buffer from its read to its write, so ``fill_ready`` stays low over
+  the whole read-modify-write. This is how no fill read starts while an earlier write is pending.
+- The urgent rule counts from the cycle the fill enters the buffer and covers the read and the
+  write. An urgent fill in its read phase keeps lookups out of its bank for one grant, so its
+  read gets a cycle, and in its write phase it takes the bank's slot.
+- A second walk for a page that is already present is allowed. Its fill read finds the page and
+  writes the same way.
+
+Results
+-------
+
+These runs were made with ``make model`` and ``make model-mutants`` on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 3,333,542
+     - 16,478,951
+     - 79 s
+     - no error, liveness proved
+   * - pipeline
+     - 14,913,365
+     - 68,375,515
+     - 253 s
+     - no error
+
+Neither model found an error in the protocol with the decisions above. Before the properties were
+trusted, each model was broken on purpose, and the checker had to find the break:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - found as
+   * - messages 1
+     - merge compare ignores the page
+     - answer differs from the page table (14 steps)
+   * - messages 2
+     - invalid way taken before the way that holds the page
+     - page twice in the set (24 steps)
+   * - messages 3
+     - walker released with a request in its merge list
+     - lookup held in no place (15 steps)
+   * - pipeline 1
+     - walker released in the cycle a miss merges into it
+     - lookup held in no place (17 cycles)
+   * - pipeline 2
+     - guard counts three registers instead of four
+     - miss queue overflow (18 cycles)
+   * - pipeline 3
+     - no withheld grant
+     - not found, 16,974,709 states in 274 s
+   * - pipeline 4
+     - no urgent fill slot
+     - not found, 15,378,543 states in 257 s
+
+Pipeline mutants 3 and 4 survive, so ``make model-mutants`` fails on them, and the pipeline
+model does not check either form of starvation. Mutant 3 survives because a port holds at most
+three lookups in the model, so at least two of every five S5 slots are free and a staged walk
+response always finds one. Mutant 4 survives because each bank has one page. While that page's
+fill waits, every lookup to the bank misses, the misses fill the merge list and the miss queue,
+and the guard then stops the grants, so the bank never sees the sustained hits that would starve
+the fill. Both checks need an always-present page per bank whose lookups do not count against
+the limit of three, and that did not fit in five minutes. Until then the testbench runs
+``walk_response_slot`` and ``fill_under_hits`` below are the only checks of the withheld grant
+and the urgent fill slot.
+
+The pipeline run takes 253 s of its 300 s limit, so a slower or busier machine can stop it.
+
+Testbench runs
+--------------
+
+Each counterexample became a testbench run. X and Y are two pages in one TLB set with separate
+leaf tables, for example VPN ``0x000000400`` and ``0x000000600`` (bank 0, set 0, tags 2 and 3). Every
+run checks exactly one response per accepted tag, with the value of the reference model.
+
+``test=merge_same_set`` (messages 1)
+  Port 1 looks up X and misses. Port 0 looks up X one cycle later and Y one cycle after that,
+  while the L2 model holds back the line of the X walk. The second X lookup must merge and the Y
+  lookup must start its own walk (merge and walk counters 1 and 2). Y's answer must be Y's PTE.
+
+``test=second_walk_present`` (messages 2)
+  Every walker but one is kept busy with a walk whose line is held back. X misses and takes the
+  last walker, a miss to a new page Z stops at the queue head because no walker is free, and a
+  second X miss waits behind it. The X line is then returned, so the X walk answers, fills and is
+  released. Then one held walk is let go, Z takes that walker and the second X miss starts a new
+  walk while X is in the TLB. The bench's no-duplicate assertion must hold on that fill, and a
+  later X lookup must hit once.
+
+``test=merge_after_fault`` (messages 3)
+  Port 1 and port 0 look up X in consecutive cycles, so the second merges. The L2 model returns
+  beat 1 of the X line with ``l2_rsp_error`` set. Both tags must be answered with fault 2, ppn 0
+  and perm 0, and nothing is filled.
+
+``test=merge_at_release`` (pipeline 1)
+  Port 0 looks up X, its walk completes and its demand fill is written. Port 1 then looks up X
+  once, with the lookup moved one cycle later in each of 24 sub-runs, starting at the cycle of
+  the demand response. One of these offsets puts the miss in the walk table in the cycle that the
+  walker is released. Every sub-run must answer the port 1 tag exactly once with X's translation,
+  either as a hit or from the walker.
+
+``test=miss_queue_full`` (pipeline 2)
+  The L2 model holds back every line. Both ports miss on full rate, first to as many pages as
+  there are walkers, then only to those pages until every merge list holds eight entries, and on
+  after that. The miss queue must fill to 16 entries without an overflow, ``lsu0_req_ready`` and
+  ``lsu1_req_ready`` must fall, and once the lines are returned every tag is answered.
+
+``test=walk_response_slot`` (pipeline 3, covered by the bench only)
+  Port 0 hits every cycle on a page kept in the TLB, while walks for misses of port 0 complete.
+  Each walk response must leave within 6 cycles of reaching the port's staging buffer, and no
+  cycle may carry two responses on one port.
+
+``test=fill_under_hits`` (pipeline 4)
+  Both ports hit every cycle on pages in bank 0, in the same half of the bank as a page W, whose
+  walk then completes. W's TLB fill must be written within 16 cycles of its fill buffer entry plus
+  the read and write slots, the walker must be released, and a W lookup after that must hit.
