@@ -13,12 +13,12 @@ include $(ROOT_DIR)/tools/pnr.mk
 # Each stage reads the database of the one before. A stage joins the chain once its script
 # exists, so the clock tree comes between placement and global routing.
 SCRIPT_DIR := $(FLOW_DIR)/$(DESIGN)
-STAGES := $(foreach stage,floorplan pdn place cts groute route eco,\
+STAGES := $(foreach stage,floorplan pdn place cts groute route finish eco,\
   $(if $(wildcard $(SCRIPT_DIR)/$(stage).tcl),$(stage)))
 
 SHARED_INPUTS := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(SCRIPT_DIR)/setup.tcl \
   $(ROOT_DIR)/tools/pnr.mk $(wildcard $(SDC_FILE))
-STAGE_SETTINGS := DIE_WIDTH SDC_FILE NETLIST
+STAGE_SETTINGS := DIE_WIDTH DIE_HEIGHT SDC_FILE NETLIST
 
 # A stage runs again when the checksums of its inputs change, not their dates.
 define write_sums
@@ -54,3 +54,23 @@ clean_layout:
 
 .PHONY: picture clean_layout FORCE
 FORCE:
+
+# FINAL CHECKS AND HAND-OFF
+# finish writes final.odb, .def, .v, .gds and final.checks.rpt beside its own database.
+check_route: $(RESULTS_DIR)/finish.odb
+	python3 $(FLOW_DIR)/check_route.py $(RESULTS_DIR)/final.checks.rpt $(ROOT_DIR)/signoff/pending
+
+HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
+HANDOFF_CORNERS := ss tt ff
+
+handoff: $(RESULTS_DIR)/finish.odb
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(SDC_FILE) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  (cd $(RESULTS_DIR) && HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call pnr_stage,$(SCRIPT_DIR)/handoff.tcl,$(HANDOFF_DIR)/$$corner.log)) || exit 1; \
+	done
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+
+.PHONY: check_route handoff
