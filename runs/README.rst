@@ -1,0 +1,88 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV and
+29 ps setup uncertainty, hold at FF; synthesis rows are at ideal clocks and
+wires. SRAM paths rest on the macros' typical-only views with a 10% derate,
+so every slack that ends at a macro is an estimate. Overflow is the global
+router's, over its derated capacity. Records of the runs are in the files
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - area
+     - record
+   * - synth-w12
+     - b4c88d7, 12 walkers
+     - synthesis
+     - -106.0
+     - -60,655
+     -
+     -
+     -
+     - 62,678 cells
+     - `walkers.rst`_
+   * - synth-w16
+     - c42f22b, 16 walkers, local resets
+     - synthesis
+     - -77.7
+     - -9,726
+     -
+     -
+     -
+     - 78,475 cells
+     - `walkers.rst`_, `resets.rst`_
+   * - run3
+     - b4c88d7, 12 walkers
+     - global route
+     - -45.5
+     - -384.6
+     -
+     - 494
+     -
+     - 610.4 x 113.9 um, 62.1%
+     - `first_layouts.rst`_
+   * - run4
+     - c42f22b, 16 walkers
+     - global route
+     - -51.4
+     - -215.9
+     -
+     - 5,599
+     -
+     - 647.6 x 113.9 um, 62.1%
+     - `first_layouts.rst`_
+   * - route-pass1
+     - b4c88d7 (08:35 placement)
+     - detailed route
+     - -97.6
+     - -97.6
+     - -38.3
+     - 3,003
+     - 1,182
+     - 65%
+     - `first_layouts.rst`_
+   * - clone-1
+     - 046b9ba, 16 walkers
+     - GDS
+     - +35.6
+     - 0
+     - +6.2
+     - 9,002
+     - 695
+     - 47,051 um2, 65%
+     - `first_layouts.rst`_
+
+.. _walkers.rst: walkers.rst
+.. _resets.rst: resets.rst
+.. _first_layouts.rst: first_layouts.rst
