@@ -30,29 +30,38 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is set by the macro stacks. The width follows from the utilization target, with
-# room for taps and for the buffers that repair and the clock tree add.
+# The die is a 5:1 rectangle whose core holds the cells and macros at the utilization target,
+# with room for taps and for the buffers that repair and the clock tree add. Its height solves
+# (5 h - 2 m) (h - 2 m) = core area. DIE_WIDTH and DIE_HEIGHT fix the outline at the freeze.
 set utilization 0.62
 set cell_growth 1.10
-set die_height 114.0
+set aspect 5.0
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
 
-set core_rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
+set core_need [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+set die_height [expr {(12 * $core_margin
+  + sqrt(144 * $core_margin ** 2 - 20 * (4 * $core_margin ** 2 - $core_need))) / 10}]
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+  set die_height $::env(DIE_HEIGHT)
+}
+set core_rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+set die_width [expr {$aspect * $die_height}]
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
   set die_width $::env(DIE_WIDTH)
-  set core_sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
-} else {
-  set core_need [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-  set core_sites [expr {int(ceil($core_need / $core_height / $site_width))}]
 }
+set core_sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.0f um2 as scan flops, macros %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
+puts [format "cells %.0f um2 as scan flops, macros %.0f um2, die %.2f x %.2f um (%.3f:1),\
+  utilization %.1f%% with %.0f%% growth" $cell_area $macro_area $die_width $die_height \
+  [expr {$die_width / $die_height}] \
+  [expr {100 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($cell_growth - 1)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -67,9 +76,14 @@ set regfile_width 8.36
 set regfile_height 33.6
 set halo 2.0
 set stack_gap 5.0 ;# rows for taps between stacked macros
-set control_width 16.0 ;# control registers, counters and divider
 set channel_width 30.0 ;# face to face inside a bank
 set back_gap [expr {2 * $halo}]
+
+# The control end is sized for its logic, flops counted as scan flops. Its placement region
+# keeps other cells out, and the counters' carry chains stretched along a strip filled to half.
+set control_density 0.35
+set control_cells [with_fanin_cones [insts_matching {^u_axi\. ^u_counters\. ^u_clock_reset\.}]]
+set control_width [expr {[cells_area $control_cells] * 1.1 / $control_density / $core_height + $halo}]
 
 set bank_width [expr {2 * $sram_width + $channel_width}]
 set centre_width [expr {$core_width - $control_width - 4 * $bank_width - 4 * $back_gap - $halo}]
@@ -145,8 +159,8 @@ foreach bank {2 3} {
   set x [expr {$x + $bank_width + $back_gap}]
 }
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
-puts [format "centre %.2f um wide at x %.2f, %.2f um between its macros" \
-  $centre_width $centre_x $centre_channel]
+puts [format "control end %.2f um wide, centre %.2f um wide at x %.2f, %.2f um between its macros" \
+  $control_width $centre_width $centre_x $centre_channel]
 
 # PINS
 set lookup_span 30.0
@@ -159,8 +173,12 @@ set_io_pin_constraint -pin_names [get_ports lsu1_*] \
 set_io_pin_constraint -pin_names [get_ports l2_*] \
   -region bottom:[expr {$centre_middle - $l2_span / 2}]-[expr {$centre_middle + $l2_span / 2}]
 
+# The west pins keep to the middle of the edge, so that the control port's read select and
+# the counters behind it stay together rather than spreading along the whole control end.
+set west_span 60.0
 set west_ports [get_ports {axi_* clk_axi_phase rst_n axi_aresetn scan_* test_mode}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $west_ports \
+  -region left:[expr {$core_middle - $west_span / 2}]-[expr {$core_middle + $west_span / 2}]
 set_io_pin_constraint -pin_names [get_ports clk] \
   -region left:[expr {$core_middle - 1}]-[expr {$core_middle + 1}]
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*

@@ -10,6 +10,19 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file [stage_file groute congestion.rpt] -allow_congestion -verbose
+file copy -force [stage_file groute congestion.rpt] [stage_file groute.unrepaired congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing groute.unrepaired
+
+# REPAIR ON GLOBAL ROUTES
+# The placement's estimate misses the detours around the crowded middle of the centre, where
+# the walkers, fill selects and line capture meet. Slew, load and setup are repaired again on
+# the global routes, and the nets that changed are routed anew.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
 write_guides [stage_file groute guide]
 
 # M6 AT THE CENTRE

@@ -1,4 +1,5 @@
 source [file join $::env(FLOW_DIR) lib stage.tcl]
+source [file join $::env(FLOW_DIR) lib query.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -64,9 +65,50 @@ puts "scan flops: [llength $scan_flops]"
 # The scan flops may now be sized like any other cell.
 unset_dont_use [get_lib_cells */SDFHx*]
 
+# PLACEMENT REGIONS
+# The control end west of bank 0 holds the control port, counters and clock and reset logic
+# beside their pins, which nothing else pulls there. The core-domain control stays free: its
+# sweep and accept signals enter logic in every bank and in the walk cache, and from the west
+# end they pulled the bank arbiter and the walk cache's address register after them. The
+# placer keeps every other cell out of a region's box, so each box is sized to its cells.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_low [expr {[$core yMin] / double($dbu)}]
+set core_high [expr {[$core yMax] / double($dbu)}]
+set core_middle [expr {($core_low + $core_high) / 2}]
+set macro_halo 2.0
+proc macro_edge {path side} {
+  return [expr {[[[find_macro $path] getBBox] $side] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set control_east [expr {[macro_edge {u_lookup u_bank_0 u_tlb_a0} xMin] - $macro_halo}]
+keep_in_region control [list [expr {[$core xMin] / double($dbu)}] $core_low $control_east $core_high] \
+  [with_fanin_cones [insts_matching {^u_axi\. ^u_counters\. ^u_clock_reset\.}]]
+
+# Placed freely, a fill register drifts toward the bank it feeds, and the walker select in
+# front of it then carries the wire. The registers alone sit in two bands just south of
+# mid-height in the centre, those of banks 0 and 1 west of the middle and the others east.
+# Their select logic stays free among the walkers: boxed with it, the walkers' 7,000 fill
+# wires met at the box's edges.
+set centre_west [expr {[macro_edge {u_lookup u_bank_1 u_tlb_b0} xMax] + $macro_halo}]
+set centre_east [expr {[macro_edge {u_lookup u_bank_2 u_tlb_a0} xMin] - $macro_halo}]
+set centre_x [expr {($centre_west + $centre_east) / 2}]
+set band_width 50.0
+set band_density 0.50
+foreach {side banks} {west {0 1} east {2 3}} {
+  set registers [insts_matching [lmap bank $banks {format {^u_miss\.g_fill_arb\[%d\]\.u_fill_arb\.} $bank}]]
+  set band_height [expr {[cells_area $registers] / $band_density / $band_width}]
+  set left [expr {$side eq "west" ? $centre_x - $band_width : $centre_x}]
+  keep_in_region fill_$side [list $left [expr {$core_middle - $band_height}] \
+    [expr {$left + $band_width}] $core_middle] $registers
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
-set place_density 0.55
+# The centre holds the walkers, walk table, miss queue, fill arbiters and the lookup front end,
+# about 59% of its free area. Below that density its logic spills across the bank columns
+# beside it, and walkers split over the cut then overflow the strips above and below the stacks.
+set place_density 0.62
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
@@ -135,9 +177,98 @@ puts "scan chains: $chain_count of [expr {$total / $chain_count}] to [expr {($to
 # PLACEMENT WITH CHAINS
 global_placement -incremental -timing_driven -density $place_density
 
+# SCAN ENABLE TREE
+# Repair leaves the nets of a port under case analysis alone, so scan_en gets a tree here.
+# Whatever buffers placement gave the net are taken out first. Each level halves its sinks
+# along their longer side until a cluster is small enough for one buffer at its centre.
+set scan_net [[$block findBTerm scan_en] getNet]
+set sinks {}
+set old_buffers {}
+set nets [list $scan_net 0]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net inverted]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master kind]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+    } elseif {$inverted} {
+      error "scan_en reaches [$inst getName] inverted"
+    } else {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $x $y $term]
+    }
+  }
+}
+foreach entry $sinks {
+  set term [lindex $entry 2]
+  $term disconnect
+  $term connect $scan_net
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc halve {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [halve [lrange $items 0 [expr {$half - 1}]] $limit] \
+    [halve [lrange $items $half end] $limit]]
+}
+
+proc buffer_level {level items limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set drivers {}
+  set index 0
+  foreach cluster [halve $items $limit] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach item $cluster {
+      set term [lindex $item 2]
+      if {[$term getNet] ne "NULL"} {
+        $term disconnect
+      }
+      $term connect $net
+    }
+    lappend drivers [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "scan_en level $level: $index $master_name"
+  return $drivers
+}
+
+set drivers [buffer_level leaf $sinks 24 BUFx4f_ASAP7_75t_L]
+set drivers [buffer_level branch $drivers 16 BUFx8_ASAP7_75t_L]
+set drivers [buffer_level trunk $drivers 8 BUFx12f_ASAP7_75t_L]
+set drivers [buffer_level root $drivers 8 BUFx12f_ASAP7_75t_L]
+foreach item $drivers {
+  [lindex $item 2] connect $scan_net
+}
+puts "old scan_en buffers removed: [llength $old_buffers], sinks: [llength $sinks]"
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # DETAILED PLACEMENT
 detailed_placement
