@@ -51,6 +51,8 @@ package mayon_ref_pkg;
   class predictor_model;
     int counter [15];              // distance d at index d + 7
     int leaf_count = 0;
+    int leaves = 0;                // demand walks, one TLB fill each
+    int fills = 0;                 // neighbours written into the prefetch buffer
     bit tlb [logic [35:0]];
     logic [35:0] buffer_vpn [512];
     bit buffer_valid [512];
@@ -86,6 +88,7 @@ package mayon_ref_pkg;
         return 1;
       end
       tlb[vpn] = 1;
+      leaves++;
       forced = (leaf_count == 0);
       leaf_count = (leaf_count + 1) % 15;
       for (int j = 0; j < 8; j++) begin
@@ -99,6 +102,7 @@ package mayon_ref_pkg;
           buffer_vpn[int'(neighbour[8:0])] = neighbour;
           buffer_valid[int'(neighbour[8:0])] = 1;
           buffer_distance[int'(neighbour[8:0])] = d;
+          fills++;
         end
       end
       return 0;

@@ -11,6 +11,7 @@ module mayon_tb;
   localparam int RESET_SETTLE = 5;      // rst_n falling until the core outputs hold their reset values
   localparam int AXI_SETTLE = 7;        // the same for axi_aresetn and the AXI4-Lite outputs
   localparam int ENABLE_SETTLE = 2;     // CTRL write handshake until acceptance stops
+  localparam int SYNC_STAGES = 2;       // reset synchroniser flops, on clk_axi for the control reset
   localparam int SWEEP_CYCLES = 128;
 
   // REGISTER MAP
@@ -57,6 +58,10 @@ module mayon_tb;
   localparam logic [35:0] SUPER2_BASE = 36'h0_0200_0000;
   localparam logic [35:0] SUPER1_BASE = 36'h0_0400_0000;
   localparam logic [35:0] SUPER0_BASE = {9'h1F0, 27'h0};
+  localparam logic [35:0] QUEUE_BASE = 36'h0_0060_0000;
+  localparam logic [35:0] TABLES_BASE = 36'h0_0300_0000;
+  localparam logic [35:0] VICTIM_BASE = 36'h0_0380_0000;
+  localparam logic [15:0] ASID_ALL = 16'hFFFF;
 
   // PORTS
   logic clk;
@@ -247,6 +252,10 @@ module mayon_tb;
   longint axi_writes = 0;
   longint axi_reads = 0;
   logic [47:0] axi_outputs_last;
+  int axi_edges_since_release = 100;
+  bit read_held = 0;
+  logic [31:0] read_held_data;
+  bit write_held = 0;
 
   // traffic generator
   bit traffic_on [2];
@@ -509,7 +518,9 @@ module mayon_tb;
 
   // DRIVE, a quarter period after the rising edge
   function automatic void drive();
-    // divided clock phase
+    // divided clock phase, and whether the edge that began this cycle was one of clk_axi
+    if (phase_last && axi_aresetn)
+      axi_edges_since_release++;
     phase_last = clk_axi_phase;
     clk_axi_phase = !clk_axi_phase;
 
@@ -541,6 +552,7 @@ module mayon_tb;
       axi_aresetn = 1;
       control_in_reset = 0;
       control_release_cycle = cycle;
+      axi_edges_since_release = 0;
     end
 
     // lookup ports
@@ -599,6 +611,8 @@ module mayon_tb;
       write_aborted = 1;
     if (read_pending || read_active)
       read_aborted = 1;
+    read_held = 0;
+    write_held = 0;
     write_pending = 0;
     write_active = 0;
     read_pending = 0;
@@ -693,6 +707,13 @@ module mayon_tb;
         fail("AXI4-Lite response while axi_aresetn is low");
     end
 
+    // The synchroniser passes the release at its second clk_axi edge, and the
+    // control flops leave reset at the third.
+    if (checks_on && !control_in_reset && axi_edges_since_release <= SYNC_STAGES &&
+        (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+      fail($sformatf("AXI4-Lite slave out of reset %0d clk_axi edges after axi_aresetn rose",
+                     axi_edges_since_release));
+
     // The slave runs on clk_axi, so its outputs may move only at an edge of it.
     axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid,
                    axi_rresp, axi_rdata, 7'b0};
@@ -746,6 +767,16 @@ module mayon_tb;
           fail("AXI4-Lite response during control reset");
       return;
     end
+
+    // a response stays valid and unchanged until it is taken
+    if (read_held && (!axi_rvalid || axi_rdata != read_held_data))
+      fail($sformatf("AXI4-Lite read data of %03h changed from %08h to %08h (rvalid %0d) before rready",
+                     read_address, read_held_data, axi_rdata, axi_rvalid));
+    if (write_held && !axi_bvalid)
+      fail("AXI4-Lite bvalid fell before bready");
+    read_held = axi_rvalid && !axi_rready;
+    read_held_data = axi_rdata;
+    write_held = axi_bvalid && !axi_bready;
 
     if (write_active && axi_awvalid && axi_awready)
       write_aw_done = 1;
@@ -1300,6 +1331,7 @@ module mayon_tb;
     repeat_pct = 8;
     l2.latency_min = 8;
     l2.latency_max = 60;
+    axi_stall_pct = 40;
     axi_background = 1;
     fork
       axi_background_loop();
@@ -1344,6 +1376,11 @@ module mayon_tb;
     longint low_before;
 
     build_common();
+    map_range(root_a, QUEUE_BASE, 1024, 1);
+    for (int i = 0; i < NUM_WALKERS; i++) begin
+      map_range(root_a, TABLES_BASE + 36'(512 * i), 8, 1);
+      map_range(root_a, TABLES_BASE + 36'(512 * i + 64), 8, 1);
+    end
     cold_limit = 1024;
     bring_up(root_a, 1);
     l2.latency_min = 150;
@@ -1405,6 +1442,49 @@ module mayon_tb;
       fail($sformatf("two ASIDs: %0d walks, expected 2", counts[COUNT_WALKS]));
     check_counters("two ASIDs");
 
+    // Sixteen misses with every ASID bit set fill the whole miss queue, then a
+    // miss of ASID A must reach its walker unchanged, so its fill hits later.
+    // The second round moves the queue pointers on by one entry.
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 16; i++)
+        lookup(i % 2, QUEUE_BASE + 36'(128 * round + 8 * i + i % 4), ASID_ALL);
+      wait_idle("queue filled");
+      probe(round, QUEUE_BASE + 36'h200 + 36'(8 * round), ASID_A);
+    end
+    wait_idle("queue pointer");
+    clear_counters();
+    for (int round = 0; round < 2; round++)
+      probe(round, QUEUE_BASE + 36'h200 + 36'(8 * round), ASID_A);
+    wait_idle("queue ASID");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 2)
+      fail($sformatf("queue ASID: %0d TLB hits for two pages walked under ASID A, expected 2",
+                     counts[COUNT_TLB_HITS]));
+    check_counters("queue ASID");
+
+    // Every walker reads the level-2 PTE of a table not cached before, so each
+    // must fill the walk cache with its level-3 pointer. A second page of each
+    // table then needs the leaf line alone.
+    l2.latency_min = 100;
+    l2.latency_max = 150;
+    for (int i = 0; i < NUM_WALKERS; i++)
+      lookup(i % 2, TABLES_BASE + 36'(512 * i + i % 4));
+    wait_idle("table pointers");
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    clear_counters();
+    for (int i = 0; i < NUM_WALKERS; i++)
+      lookup(i % 2, TABLES_BASE + 36'(512 * i + 64 + i % 4));
+    wait_idle("walk cache per walker");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != NUM_WALKERS || counts[COUNT_L2_READS] != NUM_WALKERS ||
+        counts[COUNT_WC_HITS] != NUM_WALKERS)
+      fail($sformatf("walk cache per walker: %0d walks, %0d L2 reads, %0d walk-cache hits, expected %0d each",
+                     counts[COUNT_WALKS], counts[COUNT_L2_READS], counts[COUNT_WC_HITS], NUM_WALKERS));
+    check_counters("walk cache per walker");
+
     // misses on both ports, random latency and merges
     l2.latency_min = 20;
     l2.latency_max = 200;
@@ -1451,6 +1531,14 @@ module mayon_tb;
     axi_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped");
     axi_write(12'h010, 32'hFFFF_FFFF);
     axi_expect(12'h010, 32'h0, 32'hFFFF_FFFF, "unmapped after write");
+    // one address bit above CTRL at a time, so a decoder that drops the bit writes CTRL
+    for (int k = 5; k < 12; k++) begin
+      if (k == 6)
+        continue;
+      axi_write(12'(1 << k), 32'h0);
+      axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
+      axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after an unmapped write");
+    end
     axi_write(REG_CTRL, 32'hFFFF_FFF8);
     axi_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reserved bits");
     wait_status(STATUS_FLUSH_BUSY, 0, 2000, "flush with enable clear");
@@ -1864,8 +1952,14 @@ module mayon_tb;
   task automatic sweep(logic [35:0] base, int lines, bit upward, output int hits, output int predicted);
     logic [35:0] vpn;
     logic [31:0] data;
+    int leaves;
+    int fills;
     predicted = 0;
+    leaves = predictor.leaves;
+    fills = predictor.fills;
     axi_write(REG_COUNTER + 4 * COUNT_PB_HITS, 32'h0);
+    axi_write(REG_COUNTER + 4 * COUNT_TLB_FILLS, 32'h0);
+    axi_write(REG_COUNTER + 4 * COUNT_PB_FILLS, 32'h0);
     for (int i = 0; i < 8 * lines; i++) begin
       vpn = upward ? base + 36'(i) : base + 36'(8 * lines - 1 - i);
       probe(i % 2, vpn);
@@ -1878,6 +1972,14 @@ module mayon_tb;
     if (hits != predicted)
       fail($sformatf("sweep %s from %09h: %0d prefetch hits, the predictor gives %0d",
                      upward ? "up" : "down", base, hits, predicted));
+    axi_read(REG_COUNTER + 4 * COUNT_TLB_FILLS, data);
+    if (int'(data) != predictor.leaves - leaves)
+      fail($sformatf("sweep %s from %09h: %0d TLB fills for %0d walks", upward ? "up" : "down", base,
+                     data, predictor.leaves - leaves));
+    axi_read(REG_COUNTER + 4 * COUNT_PB_FILLS, data);
+    if (int'(data) != predictor.fills - fills)
+      fail($sformatf("sweep %s from %09h: %0d prefetch fills, the predictor harvests %0d",
+                     upward ? "up" : "down", base, data, predictor.fills - fills));
   endtask
 
   task automatic test_predictor();
@@ -1919,12 +2021,23 @@ module mayon_tb;
     sweep(SWEEP_DOWN_BASE + 36'd768, 4, 0, early, predicted);
     write_ctrl(1, 1, 1, 0, 1);
     predictor.reset_counters();
+    predictor.leaf_count = 0;
     axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after predictor reset");
     clear_counters();
     sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
     $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
     if (late < 8 * 6)
       fail($sformatf("predictor reset: %0d prefetch hits in 8 downward lines", late));
+    check_counters("predictor reset");
+
+    // training resumes after the reset: the downward lines saturate and
+    // halve the positive distances, so an upward sweep harvests little
+    sweep(SWEEP_DOWN_BASE + 36'd384, 4, 0, late, predicted);
+    clear_counters();
+    sweep(SWEEP_UP_BASE + 36'd1536, 4, 1, hits, predicted);
+    $display("FIGURE prefetch_hits_upward_after_training %0d", hits);
+    if (predicted > 16)
+      fail($sformatf("predictor reset: the model predicts %0d upward hits after training, so the sweep shows no training", predicted));
     check_counters("predictor");
   endtask
 
@@ -2013,6 +2126,8 @@ module mayon_tb;
 
     root_a = 40'h12_0000_0100;
     map_range(root_a, COLD_BASE, COLD_PAGES, 1);
+    for (int k = 0; k < 6; k++)
+      map_range(root_a, VICTIM_BASE + 36'(512 * k + 496), 4, 1);
     page = COLD_BASE + 36'h0_0000_0085;
     for (int k = 0; k < 3; k++)
       others[k] = page + 36'(512 * (k + 1));
@@ -2076,6 +2191,74 @@ module mayon_tb;
       fail($sformatf("duplicate: %0d TLB hits and %0d misses for four pages of one set, expected 12 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
     check_counters("duplicate");
+
+    // Six pages into one set of every bank, one fill at a time. The fifth and
+    // sixth take the round-robin way, which advances between them, so both stay.
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 6; k++) begin
+        probe(k % 2, VICTIM_BASE + 36'(512 * k + 496 + b));
+        wait_idle("victim fill");
+      end
+    clear_counters();
+    for (int b = 0; b < 4; b++)
+      for (int k = 4; k < 6; k++)
+        probe(k % 2, VICTIM_BASE + 36'(512 * k + 496 + b));
+    wait_idle("victim");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 8 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("victim: %0d TLB hits and %0d misses for the last two fills of a full set in four banks, expected 8 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("victim");
+
+    merge_slots();
+  endtask
+
+  // A same-page pair that merges into a busy list takes its next two free
+  // slots. Walker 7 holds P with two entries on its list, X waits for a free
+  // walker, and three more misses to P queue behind it. When a filler ends,
+  // X and the first of them leave together, then the other two as a pair.
+  task automatic merge_slots();
+    logic [35:0] base;
+    logic [35:0] page;
+    logic [35:0] blocker;
+    logic [35:0] fillers [$];
+    logic [31:0] counts [12];
+
+    base = COLD_BASE + 36'h0_0000_1800;
+    page = base + 36'(8 * 20 + 1);
+    blocker = base + 36'(8 * 24 + 2);
+    probe(0, base + 36'(8 * 30));
+    wait_idle("merge slots warm-up");
+    for (int i = 0; i < NUM_WALKERS - 1; i++) begin
+      fillers.push_back(base + 36'(8 * i + i % 4));
+      l2.latency_for[tables.leaf_line(root_a, fillers[i])] = (i == 3) ? 150 : 400;
+    end
+    l2.latency_for[tables.leaf_line(root_a, page)] = 600;
+    l2.latency_for[tables.leaf_line(root_a, blocker)] = 20;
+    clear_counters();
+
+    for (int i = 0; i < 7; i++)
+      lookup(i % 2, fillers[i]);
+    wait_cycles(30);
+    lookup(0, page);
+    wait_cycles(15);
+    for (int i = 7; i < NUM_WALKERS - 1; i++)
+      lookup(i % 2, fillers[i]);
+    wait_cycles(30);
+    lookup(1, page);
+    wait_cycles(15);
+    lookup(0, blocker);
+    wait_cycles(15);
+    for (int i = 0; i < 3; i++) begin
+      lookup(i % 2, page);
+      wait_cycles(6);
+    end
+    wait_idle("merge slots");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != NUM_WALKERS + 1 || counts[COUNT_MERGES] != 4)
+      fail($sformatf("merge slots: %0d walks and %0d merges, expected %0d and 4",
+                     counts[COUNT_WALKS], counts[COUNT_MERGES], NUM_WALKERS + 1));
+    check_counters("merge slots");
   endtask
 
   // RANDOM MIX
