@@ -446,3 +446,26 @@ A counter clear and an event in one cycle
 A read and a write to one register
     A read accepted after the B response of a write returns the written value.
     A read accepted before that response may return the old or the new value.
+
+Stepping B
+==========
+
+Stepping B adds one field to CTRL. Everything else in this document holds
+unchanged.
+
+======  =========  ===================  =====  ======  =========  ==========================================================
+offset  register   field                bits   access  reset      meaning
+======  =========  ===================  =====  ======  =========  ==========================================================
+0x00    CTRL       fill_threshold       5:4    RW      3 control  walkers with fills pending at which fills take every bank ahead of lookups
+======  =========  ===================  =====  ======  =========  ==========================================================
+
+A CTRL write sets ``fill_threshold`` to bits 5:4 of the written data. While
+at least ``fill_threshold`` walkers hold lines with fills pending, a bank that
+has a fill waiting writes it in the next cycle, and no lookup is granted to
+that bank in that cycle. Lookups to the other banks go on. A threshold of 0
+means fills always have priority. The count is that of the fill-backlog
+counter, taken in the same cycle as the grant, and the counter itself still
+counts cycles with at least 3 such walkers whatever the threshold.
+
+The field changes only when each lookup is answered, never the answer, so
+every response, fill and counter rule above holds at every threshold.

@@ -13,7 +13,7 @@ include $(ROOT_DIR)/tools/pnr.mk
 # Each stage reads the database of the one before. A stage joins the chain once its script
 # exists, so the clock tree comes between placement and global routing.
 SCRIPT_DIR := $(FLOW_DIR)/$(DESIGN)
-STAGES := $(foreach stage,floorplan pdn place cts groute route finish eco,\
+STAGES := $(foreach stage,floorplan pdn place cts groute route finish,\
   $(if $(wildcard $(SCRIPT_DIR)/$(stage).tcl),$(stage)))
 
 SHARED_INPUTS := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(SCRIPT_DIR)/setup.tcl \

@@ -1,0 +1,228 @@
+--- a/tb/mayon_tb.sv
++++ b/tb/mayon_tb.sv
+@@ -25,6 +25,8 @@
+   localparam int CTRL_PREFETCH = 1;
+   localparam int CTRL_WALK_CACHE = 2;
+   localparam int CTRL_FLUSH = 3;
++  localparam int CTRL_THRESHOLD = 4;
++  localparam logic [1:0] THRESHOLD_RESET = 2'd3;
+   localparam int CTRL_PREDICTOR_RESET = 6;
+ 
+   localparam int STATUS_INIT_DONE = 0;
+@@ -1060,7 +1062,7 @@
+   endtask
+ 
+   task automatic write_ctrl(bit enable, bit prefetch = 1, bit walk_cache = 1, bit flush = 0,
+-                            bit predictor_reset = 0);
++                            bit predictor_reset = 0, logic [1:0] threshold = THRESHOLD_RESET);
+     logic [31:0] data;
+     data = '0;
+     data[CTRL_ENABLE] = enable;
+@@ -1068,6 +1070,7 @@
+     data[CTRL_WALK_CACHE] = walk_cache;
+     data[CTRL_FLUSH] = flush;
+     data[CTRL_PREDICTOR_RESET] = predictor_reset;
++    data[CTRL_THRESHOLD +: 2] = threshold;
+     axi_write(REG_CTRL, data);
+   endtask
+ 
+@@ -1174,7 +1177,7 @@
+     checks_on = 1;
+     wait_init_done();
+     axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
+-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after reset");
++    axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after reset");
+     write_root(root);
+     write_ctrl(1, prefetch, 1);
+   endtask
+@@ -1344,7 +1347,47 @@
+   endtask
+ 
+   // BANK CONFLICTS, FILLS AND WALK RESPONSES ON ONE PORT
++  // One miss on port 0 fills bank 0 while port 1 streams hits to the other half of that
++  // bank. busy is the time from the miss response until no walker is busy.
++  task automatic fill_priority_run(logic [1:0] threshold, output longint busy);
++    logic [31:0] status;
++    logic [35:0] page;
++    logic [35:0] saved [$];
++    longint accepts;
++    longint start;
++
++    write_ctrl(1, 0, 1, 0, 0, threshold);
++    axi_expect(REG_CTRL, 32'h0000_0005 | (32'(threshold) << CTRL_THRESHOLD), 32'hFFFF_FFFF,
++               "CTRL with a fill threshold");
++    saved = hot_by_bank[0];
++    do
++      page = cold_page(0);
++    while (page[8] == saved[0][8]);
++    hot_by_bank[0] = saved.find(vpn) with (vpn[8] != page[8]);
++    port_banks[1] = 4'b0001;
++    hit_pct[1] = 100;
++    gap_pct[1] = 0;
++    traffic_on[1] = 1;
++    wait_cycles(20);
++    accepts = accepted[0];
++    lookup(0, page);
++    while (accepted[0] == accepts || pending_count[0] > 0)
++      @(posedge clk);
++    start = cycle;
++    do
++      read_status(status);
++    while (status[12:8] != 0 && cycle - start < 4000);
++    busy = cycle - start;
++    traffic_on[1] = 0;
++    hot_by_bank[0] = saved;
++    wait_drained(20000, "fill priority");
++  endtask
++
+   task automatic test_conflict();
++    longint busy_first;
++    longint busy_late;
++    logic [31:0] counts [12];
++
+     build_common();
+     bring_up(root_a, 1);
+     make_hot(128);
+@@ -1365,6 +1408,40 @@
+     stop_traffic();
+     wait_idle("conflict");
+     check_counters("conflict");
++
++    // FILL PRIORITY
++    // A single walker reaches a threshold of 1, so its fill takes the next slot of the bank.
++    // At the reset value of 3 the fill waits for the urgent slot, so the walker is busy longer.
++    hit_pct[0] = 0;
++    port_banks[0] = 4'b0001;
++    l2.latency_min = 20;
++    l2.latency_max = 20;
++    fill_priority_run(2'd1, busy_first);
++    fill_priority_run(THRESHOLD_RESET, busy_late);
++    note($sformatf("fill priority: walker busy %0d cycles after the response at threshold 1, %0d at 3",
++                   busy_first, busy_late));
++    if (busy_late <= busy_first)
++      fail($sformatf("fill priority: the fill at threshold 1 drained no sooner (%0d cycles) than at 3 (%0d)",
++                     busy_first, busy_late));
++
++    // A backlog of walkers with fills pending, at a threshold of 0, so that fills always take
++    // the slot. Every answer is still checked against the reference model.
++    write_ctrl(1, 1, 1, 0, 0, 2'd0);
++    clear_counters();
++    l2.latency_min = 40;
++    l2.latency_max = 120;
++    port_banks[0] = 4'b0001;
++    port_banks[1] = 4'b0001;
++    hit_pct[0] = 20;
++    hit_pct[1] = 90;
++    run_traffic(3000);
++    stop_traffic();
++    wait_idle("fill backlog");
++    read_counters(counts);
++    if (counts[COUNT_BACKLOG] == 0)
++      fail("fill backlog: no cycle with three walkers holding fills");
++    check_counters("fill backlog");
++    write_ctrl(1, 1, 1);
+   endtask
+ 
+   // EVERY WALKER BUSY, MISSES ON BOTH PORTS
+@@ -1520,7 +1597,7 @@
+     checks_on = 1;
+     wait_init_done();
+     axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
+-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after reset");
++    axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after reset");
+     axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
+     axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
+     for (int i = 0; i < 12; i++)
+@@ -1537,12 +1614,12 @@
+         continue;
+       axi_write(12'(1 << k), 32'h0);
+       axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
+-      axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after an unmapped write");
++      axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after an unmapped write");
+     end
+     axi_write(REG_CTRL, 32'hFFFF_FFF8);
+-    axi_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reserved bits");
++    axi_expect(REG_CTRL, 32'h0000_0030, 32'hFFFF_FFFF, "CTRL reserved bits");
+     wait_status(STATUS_FLUSH_BUSY, 0, 2000, "flush with enable clear");
+-    axi_write(REG_CTRL, 32'h0000_0006);
++    axi_write(REG_CTRL, 32'h0000_0036);
+     // the strobes are ignored
+     axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
+     axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
+@@ -1568,7 +1645,7 @@
+     // control reset in mid-traffic: the root and the walks stay
+     control_reset(MIN_RESET);
+     wait_cycles(300);
+-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after control reset");
++    axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after control reset");
+     axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
+     axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
+     axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
+@@ -1581,7 +1658,7 @@
+     // core reset alone with enable still set: nothing is accepted before a new ROOT
+     core_reset(MIN_RESET);
+     wait_init_done();
+-    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after core reset");
++    axi_expect(REG_CTRL, 32'h0000_0037, 32'hFFFF_FFFF, "CTRL after core reset");
+     axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
+     axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
+     axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
+@@ -1678,11 +1755,11 @@
+     core_reset_left = 100;
+     for (int i = 0; i < 6; i++) begin
+       axi_read(REG_STATUS, data);
+-      axi_write(REG_CTRL, 32'h0000_0007);
++      axi_write(REG_CTRL, 32'h0000_0037);
+     end
+     wait_cycles(100);
+     wait_init_done();
+-    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL written during core reset");
++    axi_expect(REG_CTRL, 32'h0000_0037, 32'hFFFF_FFFF, "CTRL written during core reset");
+     write_root(root_a);
+     wait_cycles(1000);
+     stop_traffic();
+@@ -1717,7 +1794,7 @@
+       control_hit = (kind != 0);
+ 
+       if (write_op)
+-        axi_write_start(REG_CTRL, 32'h0000_0007);
++        axi_write_start(REG_CTRL, 32'h0000_0037);
+       else
+         axi_read_start(REG_STATUS);
+       wait_cycles(offset + 1);
+@@ -1748,7 +1825,7 @@
+         if (write_op)
+           axi_read_start(REG_STATUS);
+         else
+-          axi_write_start(REG_CTRL, 32'h0000_0006);
++          axi_write_start(REG_CTRL, 32'h0000_0036);
+       end
+       if (write_op) begin
+         axi_write_wait();
+@@ -1761,7 +1838,7 @@
+         @(posedge clk);
+ 
+       if (control_hit) begin
+-        axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after control reset");
++        axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after control reset");
+       end
+       if (core_hit) begin
+         wait_init_done();
+@@ -2022,7 +2099,7 @@
+     write_ctrl(1, 1, 1, 0, 1);
+     predictor.reset_counters();
+     predictor.leaf_count = 0;
+-    axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after predictor reset");
++    axi_expect(REG_CTRL, 32'h0000_0037, 32'hFFFF_FFFF, "CTRL after predictor reset");
+     clear_counters();
+     sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
+     $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
+@@ -2060,7 +2137,7 @@
+     // flush in mid-traffic
+     for (int i = 0; i < 3; i++) begin
+       write_ctrl(1, 1, 1, 1);
+-      axi_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL during flush");
++      axi_expect(REG_CTRL, 32'h0000_0037, 32'hFFFF_FFFF, "CTRL during flush");
+       wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush");
+       wait_cycles(random_range(200, 800));
+     end

@@ -1,0 +1,412 @@
+source [file join $::env(FLOW_DIR) lib stage.tcl]
+
+# The ECO writes a database of its own. It refuses to run without the changed netlist,
+# or into the folder of the base database, which it must not overwrite.
+if {![info exists ::env(ECO_NETLIST)] || ![file exists $::env(ECO_NETLIST)]} {
+  error "ECO_NETLIST names no netlist of the changed RTL"
+}
+if {[file normalize [file dirname $::env(STAGE_INPUT)]] eq [file normalize $::env(RESULTS_DIR)]} {
+  error "the ECO would write into the folder of its base database"
+}
+
+set ::clock_tree_built 1
+open_stage
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report [open [stage_file eco report.rpt] w]
+proc note {name value} {
+  puts $::report "$name $value"
+  puts "eco $name $value"
+}
+
+# CHANGED LOGIC
+# The netlist of this database is compared with the synthesized netlist of the changed RTL,
+# and the edits come back as Tcl lists: new registers, new cells, and routed nets whose
+# loads move to a new net.
+set base_netlist [stage_file eco base.v]
+set edits [stage_file eco edits.tcl]
+write_verilog -remove_cells {FILLER* TAPCELL*} $base_netlist
+set liberty {}
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF_@_SS_nldm_220122.lib.gz SIMPLE_@_SS_nldm_211120.lib.gz
+                 AO_@_SS_nldm_211120.lib.gz OA_@_SS_nldm_211120.lib.gz SEQ_@_SS_nldm_220123.lib} {
+    lappend liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $vt] $group]
+  }
+}
+lappend liberty {*}$macro_libs
+exec python3 [file join $::env(FLOW_DIR) eco_netlist.py] --top $::env(DESIGN) \
+  --base $base_netlist --new $::env(ECO_NETLIST) --out $edits --liberty {*}$liberty \
+  > [stage_file eco netlist.log] 2>@ stderr
+source $edits
+
+remove_fillers
+global_route -start_incremental
+
+# NETS
+# A reference is a net of the new netlist, a routed net, or the complement of a routed one.
+# Of several routed nets with the wanted value the one whose driver is closest is taken,
+# and hold buffers' outputs only where nothing else has the value.
+set new_nets {}
+set place_at {}
+set touched_names {}
+set added {}
+set inverters {}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+proc new_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    dict set ::new_nets $name [odb::dbNet_create $::block eco_net_[string trim $name _]]
+  }
+  return [dict get $::new_nets $name]
+}
+
+proc nearest_net {names near} {
+  set best NULL
+  set best_cost {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    set cost 0
+    if {$driver ne "NULL" && [llength $near]} {
+      lassign [location $driver] x y
+      set cost [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+      if {[string match hold* [$driver getName]]} {
+        set cost [expr {$cost + 1000000000}]
+      }
+    }
+    if {$best eq "NULL" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq "NULL"} {
+    error "none of the nets $names is in the database"
+  }
+  return $best
+}
+
+proc resolve {reference near} {
+  lassign $reference kind target
+  switch -- $kind {
+    new { return [new_net $target] }
+    base { return [nearest_net $target $near] }
+    inverted {
+      set source [nearest_net $target $near]
+      if {![dict exists $::inverters [$source getName]]} {
+        set index [dict size $::inverters]
+        set inverter [odb::dbInst_create $::block [$::db findMaster INVx1_ASAP7_75t_L] eco_inverter_$index]
+        set output [odb::dbNet_create $::block eco_inverted_$index]
+        [$inverter findITerm A] connect $source
+        set driver [driver_of $source]
+        dict set ::place_at eco_inverter_$index [expr {$driver eq "NULL" ? $near : [location $driver]}]
+        [$inverter findITerm Y] connect $output
+        lappend ::added $inverter
+        lappend ::touched_names [$source getName] [$output getName]
+        dict set ::inverters [$source getName] $output
+      }
+      return [dict get $::inverters [$source getName]]
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# ANCHORS
+# Each new cell is placed at the mean of its loads: the pins of the routed net that it
+# replaces, or the anchors of the new cells that read it.
+set anchor {}
+proc add_point {name point} {
+  dict lappend ::anchor $name $point
+}
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach item $eco_substitutions {
+  lassign $item net_name reference
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "routed net $net_name is not in the database"
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      add_point [lindex $reference 1] [location [$term getInst]]
+    }
+  }
+}
+foreach item $eco_registers {
+  lassign $item name master pins
+  set sibling [$block findInst [lindex [dict get $eco_clock_siblings $name] 0]]
+  dict for {pin reference} $pins {
+    if {$pin ne "QN" && [lindex $reference 0] eq "new" && $sibling ne "NULL"} {
+      add_point [lindex $reference 1] [location $sibling]
+    }
+  }
+}
+set waiting $eco_cells
+while {[llength $waiting]} {
+  set next {}
+  foreach item $waiting {
+    lassign $item name master pins
+    set output {}
+    dict for {pin reference} $pins {
+      if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+        set output [lindex $reference 1]
+      }
+    }
+    if {![dict exists $anchor $output]} {
+      lappend next $item
+      continue
+    }
+    set point [mean_point [dict get $anchor $output]]
+    dict set anchor cell:$name $point
+    dict for {pin reference} $pins {
+      if {[lindex $reference 0] eq "new" && [lindex $reference 1] ne $output} {
+        add_point [lindex $reference 1] $point
+      }
+    }
+  }
+  if {[llength $next] == [llength $waiting]} {
+    error "new cells without loads: [lmap item $next {lindex $item 0}]"
+  }
+  set waiting $next
+}
+
+# NEW REGISTERS
+# A new register is the scan twin of the synthesized flop. It takes the clock leaf, scan
+# enable and chain position of the first register of its own clock, so that it sits on an
+# existing leaf and an existing chain.
+set registers_added 0
+foreach item $eco_registers {
+  lassign $item name master pins
+  if {![regexp {^DFFHQNx([0-9])_(ASAP7_75t_S?L)$} $master -> drive suffix]} {
+    error "no scan twin for $master of $name"
+  }
+  set sibling NULL
+  foreach other [dict get $eco_clock_siblings $name] {
+    set sibling [$block findInst $other]
+    if {$sibling ne "NULL" && [$sibling findITerm SI] ne "NULL"} {
+      break
+    }
+  }
+  if {$sibling eq "NULL"} {
+    error "no scanned register shares the clock of $name"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
+  [$flop findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
+  set chain_in [$sibling findITerm SI]
+  [$flop findITerm SI] connect [$chain_in getNet]
+  $chain_in disconnect
+  set link [odb::dbNet_create $block eco_scan_[incr registers_added]]
+  $chain_in connect $link
+  set point [location $sibling]
+  dict set place_at [$flop getName] $point
+  dict for {pin reference} $pins {
+    switch -- $pin {
+      CLK {}
+      QN {
+        set net [resolve $reference {}]
+        [$flop findITerm QN] connect $net
+        # the scan chain leaves from the same output
+        foreach term [$link getITerms] {
+          $term disconnect
+          $term connect $net
+        }
+        odb::dbNet_destroy $link
+      }
+      default { [$flop findITerm $pin] connect [resolve $reference $point] }
+    }
+  }
+  lappend added $flop
+  foreach pin {SI QN CLK} {
+    lappend touched_names [[[$flop findITerm $pin] getNet] getName]
+  }
+}
+
+# NEW CELLS
+foreach item $eco_cells {
+  lassign $item name master pins
+  set point [dict get $anchor cell:$name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco_[string trim $name _]]
+  dict set place_at [$inst getName] $point
+  dict for {pin reference} $pins {
+    set net [resolve $reference $point]
+    [$inst findITerm $pin] connect $net
+    lappend touched_names [$net getName]
+  }
+  lappend added $inst
+}
+global_connect
+
+# SUBSTITUTIONS
+# The loads of a routed net move to the new net of the same function. What drove the
+# routed net alone is removed, back to registers, macros and ports.
+set removed 0
+proc remove_dead {name} {
+  set stack [list $name]
+  while {[llength $stack]} {
+    set stack [lassign $stack name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} {
+      continue
+    }
+    set driver NULL
+    set loaded 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    set busy 0
+    foreach term [$driver getITerms] {
+      set other [$term getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$term isInputSignal]} {
+        lappend inputs [$other getName]
+      } elseif {[$term isOutputSignal]} {
+        lappend outputs $other
+        foreach load [$other getITerms] {
+          if {[$load isInputSignal]} {
+            set busy 1
+          }
+        }
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    odb::dbInst_destroy $driver
+    incr ::removed
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+    foreach input [lsort -unique $inputs] {
+      lappend ::touched_names $input
+      lappend stack $input
+    }
+  }
+}
+
+foreach item $eco_substitutions {
+  lassign $item net_name reference
+  set net [$block findNet $net_name]
+  set target [resolve $reference {}]
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $target
+    }
+  }
+  lappend touched_names [$target getName] $net_name
+  remove_dead $net_name
+}
+set touched {}
+foreach name [lsort -unique $touched_names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
+
+# PLACEMENT
+# New cells start at their anchors and are legalised with every other cell locked.
+foreach inst $added {
+  lassign [dict get $place_at [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] in {PLACED}} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $statuses {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+note cells_added [llength $added]
+note cells_removed $removed
+note substitutions [llength $eco_substitutions]
+
+# ROUTING
+# The touched nets lose their wires, and the router finishes them from their new guides.
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note nets_rerouted [llength $touched]
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc [stage_file eco drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+set drc_report [open [stage_file eco drc.rpt]]
+note router_violations [regexp -all {violation type:} [read $drc_report]]
+close $drc_report
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage_timing eco
+report_worst_slack -min
+close $report
+
+# OUTPUTS
+save_stage eco
+file copy -force [stage_file eco odb] [stage_file final odb]
+file copy -force [stage_file eco def] [stage_file final def]
+write_verilog -remove_cells {FILLER* TAPCELL*} [stage_file final v]
+exec [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}] \
+  [file join $::env(FLOW_DIR) merge_gds.py] --def [stage_file final def] \
+  --out [stage_file final gds] --platform $platform \
+  --lef $tech_lef {*}[concat $cell_lefs $macro_lefs] \
+  --allow-empty {fake.*} >@ stdout 2>@ stderr
