@@ -6,3 +6,9 @@ include tools/poppy.mk
 .PHONY: equivalence-synth equivalence-route
 equivalence-synth: eqcheck-synth
 equivalence-route: eqcheck-route
+include tools/eco.mk
+
+# Stepping B: the ECO on the routed base database, proved against the patched RTL.
+.PHONY: stepping-b equivalence-eco
+equivalence-eco: eqcheck-eco
+stepping-b: eco-layout eqcheck-eco
