@@ -13,8 +13,12 @@ ZERO = [
     "router_violations",
     "unmatched_constraints",
     "unconstrained_or_unclocked",
+    "unmatched_constraints_shift",
+    "unconstrained_or_unclocked_shift",
 ]
-SLACKS = ["setup/func/SS", "hold/func/FF", "hold/func/SS"]
+MODES = ["func", "shift"]
+SLACKS = [f"{kind}/{mode}/{corner}" for mode in MODES
+          for kind, corner in (("setup", "SS"), ("hold", "FF"), ("hold", "SS"))]
 
 
 def read_checks(path):

@@ -27,8 +27,8 @@ step function signoff run signoff/mayon_mmu.toml -j "$JOBS" --only lock,design,b
 
 # LAYOUT
 step synthesis make synth
-step layout make route
-step layout-check make flow-check
+step layout make finish
+step layout-check make check_route
 step equivalence make equivalence-route
 step early make early
 step floorplan make check-floorplan

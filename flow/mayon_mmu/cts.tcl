@@ -52,6 +52,18 @@ foreach gate $gates {
     $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   }
 }
+
+# The gates come from synthesis in LVT, which at the slow corner's low supply is about five
+# times slower than at the fast one, against under two for the SLVT tree buffers. Balanced at
+# the slow corner, the gated registers then came 40 to 60 ps early at the fast one and failed
+# hold against their neighbours. The gates take the same size in SLVT. The divider's gate
+# stays as it is, since the constraints find it by its cell.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+foreach gate $gates {
+  if {![string match u_clock_reset* [$gate getName]]} {
+    $gate swapMaster $gate_master
+  }
+}
 detailed_placement
 
 # TRUNK
@@ -186,6 +198,14 @@ foreach {column edge} $columns {
 }
 puts "trunk stops: $stop"
 
+# The trunk runs on M6 and M7 at twice the width and spacing there, M4 and M5 at twice the
+# spacing only, since their width table allows no double width.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+dict for {column net} $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [lmap net [dict values $trunk_nets] {$net getName}]
+
 # Nets behind the clock gates, the divider's among them, get trees only when listed.
 set gated_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
 puts "gated clock nets: [llength $gated_nets]"
@@ -285,7 +305,12 @@ proc delay_ahead {inst count} {
 }
 
 set tolerance 8.0
-set step 20.0
+set step 16.0
+# The macros' typical view asks 50 ps of hold at every corner, which their input registers,
+# balanced with them, met only with several buffers a pin at the fast corner. Their trees end
+# this much ahead of the registers, which the write and address paths can spare at the slow
+# corner, and their read paths gain it.
+set macro_lead 60.0
 estimate_parasitics -placement
 for {set round 0} {$round < 4} {incr round} {
   set latency [dict map {tap pins} $tap_pins {tap_latency $tap}]
@@ -294,8 +319,9 @@ for {set round 0} {$round < 4} {incr round} {
   }]]]
   set padded 0
   dict for {tap time} $latency {
-    set count [expr {int(($latest - $time) / $step)}]
-    if {$latest - $time < $tolerance || $count < 1} {
+    set target [expr {[string match *_macros [$tap getName]] ? $latest - $macro_lead : $latest}]
+    set count [expr {int(($target - $time) / $step)}]
+    if {$target - $time < $tolerance || $count < 1} {
       continue
     }
     delay_ahead $tap $count
@@ -327,7 +353,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 
@@ -336,5 +362,20 @@ report_stage_timing cts
 report_worst_slack -min
 report_tns -min
 report_design_area
+
+# SHIFT MODE HOLD
+# Shift has its own constraints, with the gates held open and the scan ports on clk, and its
+# hold is repaired here on the same estimates. They replace the functional ones for the rest
+# of this step, and the later steps read the functional ones again.
+set_mode shift
+read_sdc [file join $::env(FLOW_DIR) constraints shift.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin 20
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -min
 
 save_stage cts

@@ -111,19 +111,40 @@ close $report
 note unconstrained_or_unclocked $gaps
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-foreach {kind side corner} {setup max ss hold min ff hold min ss} {
-  with_output_to_variable text {report_checks -path_delay $side -corner $corner -format slack_only}
-  set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
-  if {![llength $slacks]} {
-    error "no $kind slack at $corner in: $text"
+proc note_slacks {mode} {
+  foreach {kind side corner} {setup max ss hold min ff hold min ss} {
+    with_output_to_variable text {report_checks -path_delay $side -corner $corner -format slack_only}
+    set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
+    if {![llength $slacks]} {
+      error "no $kind slack in $mode at $corner in: $text"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+    note slack:$kind/$mode/[string toupper $corner] [format %.2f $worst]
   }
-  set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
-  note slack:$kind/func/[string toupper $corner] [format %.2f $worst]
 }
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+note_slacks func
 report_stage_timing final
 report_clock_skew
 report_design_area
+
+# SHIFT MODE
+# The shift constraints replace the functional ones in a mode of their own, on the same
+# extracted wires, and their names and endpoints are checked as the functional ones were.
+set_mode shift
+set ::unmatched 0
+read_sdc [file join $::env(FLOW_DIR) constraints shift.sdc]
+note unmatched_constraints_shift $::unmatched
+set_propagated_clock [all_clocks]
+check_setup -verbose > [stage_file final check_setup_shift.rpt]
+set report [open [stage_file final check_setup_shift.rpt]]
+set gaps [llength [lsearch -all -regexp [split [read $report] "\n"] {\S}]]
+close $report
+note unconstrained_or_unclocked_shift $gaps
+note_slacks shift
+report_checks -path_delay min -corner ff -group_path_count 20 -format end \
+  > [stage_file final shift.timing.rpt]
 close $checks
 
 # OUTPUTS

@@ -92,10 +92,14 @@ if {$centre_channel < 40} {
   error "core of $core_width um leaves the centre $centre_channel um between the walk-cache macros"
 }
 
-# Macros sit on the rows and on the site grid, and their M4 pins on the M4 tracks.
+# Macros sit on the rows and on the site grid, and their M4 pins on the M4 tracks. In x the
+# step is 0.432 um, a whole number of sites and of 48 nm track pitches, so every macro keeps
+# the track phase of the core's edge. On the site grid alone, the prefetch-buffer macros of
+# banks 1 and 3 fell off that phase and the router could not reach their pins cleanly.
+set macro_step 0.432
 proc snap_x {x} {
   set x0 $::core_margin
-  return [expr {$x0 + round(($x - $x0) / $::site_width) * $::site_width}]
+  return [expr {$x0 + round(($x - $x0) / $::macro_step) * $::macro_step}]
 }
 
 proc snap_y {y} {

@@ -146,18 +146,35 @@ foreach flop $scan_flops {
 }
 set by_x [lsort -integer -index 0 $by_x]
 set total [llength $by_x]
+set chain_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set order {}
+  # The flops of one clock gate follow each other, each group walked in the bands, and the
+  # groups in the order of their first flop. A hop inside a group then shares the gate's
+  # branch of the clock tree, and hold is not spent on the skew between branches. The flops
+  # on the clock itself are grouped by half of the die, as the tree's taps are.
+  set groups {}
   foreach entry [lrange $by_x $first $last] {
     lassign $entry x y flop
     set row [expr {$y / $band}]
-    lappend order [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    set clock_net [[$flop findITerm CLK] getNet]
+    set group [$clock_net getName]
+    if {[$clock_net getBTermCount] > 0} {
+      append group [expr {$y < $chain_middle ? "_south" : "_north"}]
+    }
+    dict lappend groups $group [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  set order [lsort -integer -index 1 $order]
-  set order [lsort -integer -decreasing -index 0 $order]
+  set walks {}
+  dict for {group members} $groups {
+    set members [lsort -integer -index 1 $members]
+    set members [lsort -integer -decreasing -index 0 $members]
+    lappend walks [list [lindex $members 0 0] [lindex $members 0 1] $members]
+  }
+  set walks [lsort -integer -index 1 $walks]
+  set walks [lsort -integer -decreasing -index 0 $walks]
+  set order [concat {*}[lmap walk $walks {lindex $walk 2}]]
 
   set previous [[$block findBTerm scan_in\[$chain\]] getNet]
   foreach entry $order {
@@ -265,6 +282,14 @@ foreach item $drivers {
 }
 puts "old scan_en buffers removed: [llength $old_buffers], sinks: [llength $sinks]"
 global_connect
+
+# PORT BUFFERS
+# Every port that switches meets one buffer first, so that the specification's driver and load
+# see a known cell. test_mode is constant under the functional constraints, which buffer_ports
+# leaves out, and scan_en already drives the root of its own tree.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer \
+  -net_name test_mode_buffered
 
 # REPAIR
 estimate_parasitics -placement

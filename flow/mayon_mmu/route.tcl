@@ -21,7 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement
 global_route -congestion_report_file [stage_file route congestion.rpt] -verbose
