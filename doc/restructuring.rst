@@ -1,0 +1,30 @@
+==========================
+Allocation-loop record
+==========================
+
+The allocation loop must stay one cycle, and any restructuring of it must
+keep the bench's port traces identical, cycle for cycle, to those of the
+frozen RTL (tag ``rtl-freeze``). ``make trace-compare`` builds the bench
+with the RTL of a given revision and with the working tree, runs every bench
+run of ``design.json`` with ``+trace`` on both, and fails on any difference
+or on a run that does not finish.
+
+Before the freeze
+=================
+
+=========  ==========================================  ====================================
+commit     change                                      port traces
+=========  ==========================================  ====================================
+7221f8d    the two miss-queue head entries come from   12 of 12 runs, 187,234 cycles,
+           registers loaded one cycle ahead, in place  identical to c42f22b
+           of two 16:1 multiplexers in front of the
+           walk-table compares
+=========  ==========================================  ====================================
+
+The comparison script was seen to fail on a bad input: with the push bypass
+removed from the new head logic, all 12 runs differed.
+
+After the freeze
+================
+
+No restructuring of the allocation loop has been made since ``rtl-freeze``.
