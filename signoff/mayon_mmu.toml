@@ -1,4 +1,4 @@
-include = "signoff/mayon_mmu.limits.toml"
+include = ["signoff/mayon_mmu.limits.toml", "signoff/mayon_mmu.power.toml"]
 design = "design.json"
 patience = 3
 
