@@ -32,9 +32,13 @@ through ordinary synchronous paths.
 The bench change is ``eco/bench.patch``. Every expected CTRL value after a
 reset carries the threshold's 3, and the ``conflict`` run gains two phases:
 
-- One miss on port 0 fills bank 0 while port 1 streams hits to the other half
-  of that bank. At a threshold of 1 the walker must go idle sooner after its
-  response than at 3, where the fill waits for the urgent slot.
+- A burst of six misses on port 0 fills one half of bank 0 while port 1
+  streams hits to the other half, so only the fill writes wait for a slot.
+  The walker-holding bit of a walker clears once the bank takes its fill, so
+  at a threshold of 1 every fill but the last goes ahead of the lookups, and
+  at 3 the last two wait for the urgent slot. The burst must drain at least
+  16 cycles (one urgent wait) sooner at 1 than at 3. The hot pages of port 1
+  are warmed first, because a miss of port 1 adds fills of its own.
 - A fill backlog at a threshold of 0, with both ports on bank 0, where every
   answer is checked against the reference model and the fill-backlog counter
   must be nonzero.
@@ -71,8 +75,9 @@ connection, never by place, so it runs again on a rebuilt base.
    the same random values at the ports, register outputs and macro outputs,
    and the endpoints whose values differ are the changed logic. Vectors come in
    slices of one bias each, so that wide compares and rare enables toggle too.
-   Registers that hold equal values from reset share a value, so a register
-   merged differently in the two syntheses is not taken for a change.
+   Registers are matched by name when both syntheses kept them all. Otherwise
+   registers that hold equal values from reset share a value, and a register
+   that only the patched netlist has keeps a value of its own.
 #. Routed nets whose loads must see a new function are found one at a time.
    A routed net is taken when moving its loads to the new function makes
    endpoints agree and breaks none. The new functions are copied from the
@@ -95,30 +100,45 @@ ECO'd netlist equal to the patched RTL, and a wrong choice fails there.
 Results
 =======
 
-The netlist comparison on the base database of the flow at this revision
-(``flow/eco_netlist.py`` against the patched synthesis) gives the edit below.
-The layout, routing and equivalence figures are not yet measured.
+Figures come from the ECO script on the routed base database of the flow at
+revision 046b9ba (the database before the 5:1 outline), with the patched
+synthesis of 77,778 cells.
 
-================================  =====
+================================  ==========================================
 figure                            value
-================================  =====
-endpoints that differ             338
-routed nets whose loads move      7
-cells added                       56
-registers added (scan flops)      2
-cells moved                       0
-================================  =====
+================================  ==========================================
+bench, patched RTL                15 of 15 items pass
+fill priority, conflict run       116 cycles at threshold 1, 156 at 3
+endpoints that differ             311
+routed nets whose loads move      6
+cells added                       52 (2 of them scan flops)
+cells removed                     9
+nets rerouted                     118
+router violations                 682 (base 695)
+violations not at a base one      11, more than 2 um from any base violation
+setup at SS after the ECO         WNS -368 ps, TNS -101.8 ns (base +35.6 ps)
+hold after the ECO                worst +3.4 ps
+equivalence                       not decided (see below)
+================================  ==========================================
 
 Not run or not met
 ==================
 
-- The ECO script has not yet run to the end on the database: the first two
-  runs stopped in its own bookkeeping before placement, so routing, timing,
-  the equivalence proof and the sign-off items other than the bench are open.
-- The bench of stepping B fails in its first run: the expected CTRL values of
-  the base bench did not carry the threshold (since corrected), and the fill
-  priority phase measured the same busy time at thresholds 1 and 3, because
-  the hits of port 1 found no hot page in the other half of bank 0 (since
-  corrected). Neither correction has been run.
-- ``clock_tree`` is frozen while two flops join a clock leaf. Whether the
-  frozen check counts new sinks on a leaf as a change is not yet known.
+- Equivalence is not proved. On the two earlier layouts of this round the
+  checker found the ECO'd netlist different from the patched RTL, first at
+  ``axi_rdata[5]`` (a new register took the D net of ``prefetch_enable``,
+  because held control registers shared one class) and then at
+  ``axi_rdata[4]`` (the CTRL read-back, with registers in classes of their
+  own). The edit search accepts a routed-net substitution that is wrong only
+  in states that random simulation rarely reaches. The check of the last
+  layout, with registers matched by name, had not ended after 10 minutes.
+- Setup fails by 368 ps. ``fill_first`` adds the 16-input population count
+  and its compare to the path from the walkers' ``fill_pending`` registers
+  through the S1 grant to the bank request clock gates. The count must be
+  registered ahead of the arbiter (one more flop, ``fill_first`` one cycle
+  later), and the bench and the specification brought to that.
+- Eleven router violations lie away from every violation of the base, in a
+  group near (324, 85) um around new cells on M2 to M6, and two single cut
+  spacing faults on V6 near x = 162 and 168 um.
+- The sign-off items frozen, equiv, structure, design and bench have not been
+  run on this layout, because the netlist is not yet equivalent.

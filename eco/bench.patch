@@ -1,15 +1,17 @@
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
-@@ -25,6 +25,8 @@
+@@ -25,6 +25,10 @@
    localparam int CTRL_PREFETCH = 1;
    localparam int CTRL_WALK_CACHE = 2;
    localparam int CTRL_FLUSH = 3;
 +  localparam int CTRL_THRESHOLD = 4;
 +  localparam logic [1:0] THRESHOLD_RESET = 2'd3;
++  localparam int FILL_BURST = 6;
++  localparam int URGENT_WAIT = 16;
    localparam int CTRL_PREDICTOR_RESET = 6;
  
    localparam int STATUS_INIT_DONE = 0;
-@@ -1060,7 +1062,7 @@
+@@ -1060,7 +1064,7 @@
    endtask
  
    task automatic write_ctrl(bit enable, bit prefetch = 1, bit walk_cache = 1, bit flush = 0,
@@ -18,7 +20,7 @@
      logic [31:0] data;
      data = '0;
      data[CTRL_ENABLE] = enable;
-@@ -1068,6 +1070,7 @@
+@@ -1068,6 +1072,7 @@
      data[CTRL_WALK_CACHE] = walk_cache;
      data[CTRL_FLUSH] = flush;
      data[CTRL_PREDICTOR_RESET] = predictor_reset;
@@ -26,7 +28,7 @@
      axi_write(REG_CTRL, data);
    endtask
  
-@@ -1174,7 +1177,7 @@
+@@ -1174,7 +1179,7 @@
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -35,46 +37,65 @@
      write_root(root);
      write_ctrl(1, prefetch, 1);
    endtask
-@@ -1344,7 +1347,47 @@
+@@ -1343,8 +1348,66 @@
+     check_counters("mixed");
    endtask
  
-   // BANK CONFLICTS, FILLS AND WALK RESPONSES ON ONE PORT
-+  // One miss on port 0 fills bank 0 while port 1 streams hits to the other half of that
-+  // bank. busy is the time from the miss response until no walker is busy.
++  // FILL PRIORITY RUN
++  // A burst of misses on port 0 fills bank 0 while port 1 streams hits to the other half of
++  // that bank, so each fill read finds its half free and only the write waits for a slot.
++  // busy is the time from the first miss until no walker is busy.
 +  task automatic fill_priority_run(logic [1:0] threshold, output longint busy);
 +    logic [31:0] status;
 +    logic [35:0] page;
 +    logic [35:0] saved [$];
 +    longint accepts;
 +    longint start;
++    int half;
 +
 +    write_ctrl(1, 0, 1, 0, 0, threshold);
 +    axi_expect(REG_CTRL, 32'h0000_0005 | (32'(threshold) << CTRL_THRESHOLD), 32'hFFFF_FFFF,
 +               "CTRL with a fill threshold");
 +    saved = hot_by_bank[0];
-+    do
-+      page = cold_page(0);
-+    while (page[8] == saved[0][8]);
-+    hot_by_bank[0] = saved.find(vpn) with (vpn[8] != page[8]);
++    half = !saved[0][8];
++    hot_by_bank[0] = saved.find(vpn) with (vpn[8] != half);
++    // Earlier traffic may have evicted some of them, and a miss of port 1 would add fills.
++    warm(hot_by_bank[0]);
 +    port_banks[1] = 4'b0001;
 +    hit_pct[1] = 100;
 +    gap_pct[1] = 0;
 +    traffic_on[1] = 1;
 +    wait_cycles(20);
++
 +    accepts = accepted[0];
-+    lookup(0, page);
-+    while (accepted[0] == accepts || pending_count[0] > 0)
-+      @(posedge clk);
 +    start = cycle;
-+    do
++    for (int i = 0; i < FILL_BURST; i++) begin
++      do
++        page = cold_page(0);
++      while (page[8] != half);
++      lookup(0, page);
++    end
++    while (accepted[0] < accepts + FILL_BURST || pending_count[0] > 0) begin
++      @(posedge clk);
++      if (cycle - start > 4000) begin
++        fail($sformatf("fill priority: burst at threshold %0d still unanswered", threshold));
++        break;
++      end
++    end
++    do begin
 +      read_status(status);
-+    while (status[12:8] != 0 && cycle - start < 4000);
++      if (cycle - start > 4000) begin
++        fail($sformatf("fill priority: walkers still busy at threshold %0d", threshold));
++        break;
++      end
++    end while (status[12:8] != 0);
 +    busy = cycle - start;
 +    traffic_on[1] = 0;
 +    hot_by_bank[0] = saved;
 +    wait_drained(20000, "fill priority");
 +  endtask
 +
+   // BANK CONFLICTS, FILLS AND WALK RESPONSES ON ONE PORT
    task automatic test_conflict();
 +    longint busy_first;
 +    longint busy_late;
@@ -83,24 +104,25 @@
      build_common();
      bring_up(root_a, 1);
      make_hot(128);
-@@ -1365,6 +1408,40 @@
+@@ -1365,6 +1428,41 @@
      stop_traffic();
      wait_idle("conflict");
      check_counters("conflict");
 +
 +    // FILL PRIORITY
-+    // A single walker reaches a threshold of 1, so its fill takes the next slot of the bank.
-+    // At the reset value of 3 the fill waits for the urgent slot, so the walker is busy longer.
++    // At a threshold of 1 every fill of the burst but the last finds a walker still holding
++    // one, so it takes the next slot of the bank. At the reset value of 3 the last two fills
++    // wait for the urgent slot, so the walkers are busy longer.
 +    hit_pct[0] = 0;
 +    port_banks[0] = 4'b0001;
 +    l2.latency_min = 20;
 +    l2.latency_max = 20;
 +    fill_priority_run(2'd1, busy_first);
 +    fill_priority_run(THRESHOLD_RESET, busy_late);
-+    note($sformatf("fill priority: walker busy %0d cycles after the response at threshold 1, %0d at 3",
-+                   busy_first, busy_late));
-+    if (busy_late <= busy_first)
-+      fail($sformatf("fill priority: the fill at threshold 1 drained no sooner (%0d cycles) than at 3 (%0d)",
++    note($sformatf("fill priority: %0d misses drained in %0d cycles at threshold 1, %0d at 3",
++                   FILL_BURST, busy_first, busy_late));
++    if (busy_late < busy_first + URGENT_WAIT)
++      fail($sformatf("fill priority: the burst at threshold 1 (%0d cycles) did not drain one urgent wait sooner than at 3 (%0d)",
 +                     busy_first, busy_late));
 +
 +    // A backlog of walkers with fills pending, at a threshold of 0, so that fills always take
@@ -124,7 +146,7 @@
    endtask
  
    // EVERY WALKER BUSY, MISSES ON BOTH PORTS
-@@ -1520,7 +1597,7 @@
+@@ -1520,7 +1618,7 @@
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -133,7 +155,7 @@
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
      axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
      for (int i = 0; i < 12; i++)
-@@ -1537,12 +1614,12 @@
+@@ -1537,12 +1635,12 @@
          continue;
        axi_write(12'(1 << k), 32'h0);
        axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
@@ -149,7 +171,7 @@
      // the strobes are ignored
      axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
-@@ -1568,7 +1645,7 @@
+@@ -1568,7 +1666,7 @@
      // control reset in mid-traffic: the root and the walks stay
      control_reset(MIN_RESET);
      wait_cycles(300);
@@ -158,7 +180,7 @@
      axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
      axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
      axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
-@@ -1581,7 +1658,7 @@
+@@ -1581,7 +1679,7 @@
      // core reset alone with enable still set: nothing is accepted before a new ROOT
      core_reset(MIN_RESET);
      wait_init_done();
@@ -167,7 +189,7 @@
      axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
      axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
-@@ -1678,11 +1755,11 @@
+@@ -1678,11 +1776,11 @@
      core_reset_left = 100;
      for (int i = 0; i < 6; i++) begin
        axi_read(REG_STATUS, data);
@@ -181,7 +203,7 @@
      write_root(root_a);
      wait_cycles(1000);
      stop_traffic();
-@@ -1717,7 +1794,7 @@
+@@ -1717,7 +1815,7 @@
        control_hit = (kind != 0);
  
        if (write_op)
@@ -190,7 +212,7 @@
        else
          axi_read_start(REG_STATUS);
        wait_cycles(offset + 1);
-@@ -1748,7 +1825,7 @@
+@@ -1748,7 +1846,7 @@
          if (write_op)
            axi_read_start(REG_STATUS);
          else
@@ -199,7 +221,7 @@
        end
        if (write_op) begin
          axi_write_wait();
-@@ -1761,7 +1838,7 @@
+@@ -1761,7 +1859,7 @@
          @(posedge clk);
  
        if (control_hit) begin
@@ -208,7 +230,7 @@
        end
        if (core_hit) begin
          wait_init_done();
-@@ -2022,7 +2099,7 @@
+@@ -2022,7 +2120,7 @@
      write_ctrl(1, 1, 1, 0, 1);
      predictor.reset_counters();
      predictor.leaf_count = 0;
@@ -217,7 +239,7 @@
      clear_counters();
      sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
      $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
-@@ -2060,7 +2137,7 @@
+@@ -2060,7 +2158,7 @@
      // flush in mid-traffic
      for (int i = 0; i < 3; i++) begin
        write_ctrl(1, 1, 1, 1);

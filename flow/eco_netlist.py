@@ -452,11 +452,16 @@ class Transplant:
         return reference
 
 
-def correspond(model, held, rounds):
-    """Puts registers that hold equal values from reset into one class."""
+def correspond(model, held, rounds, alone=()):
+    """Puts registers that hold equal values from reset into one class.
+
+    Registers in alone keep a class of their own. Random values rarely enable a
+    control register's write, so registers that only hold would otherwise stay in
+    one class, and a new one would take the value of an old one.
+    """
     registers = [name for name, (cell, pins) in model.netlist.instances.items()
                  if model.library[cell].sequential and not model.library[cell].clock_gate and 'D' in pins]
-    classes = {name: '' for name in registers}
+    classes = {name: (name if name in alone else '') for name in registers}
     count = 1
     for _ in range(rounds):
         model.classes = classes
@@ -677,9 +682,16 @@ def main():
         held[port] = mask if value == '1' else 0
     seeds = {}
     new = Model(read_verilog(arguments.new, arguments.top), library, arguments.width, seeds)
-    classes = correspond(new, held, 60)
-    log(f'register classes: {len(set(classes.values()))} of {len(classes)} registers')
     base = Model(read_verilog(arguments.base, arguments.top), library, arguments.width, seeds)
+    # Registers that keep their names in both syntheses are matched by name alone.
+    base_registers = {name for name, (cell, _) in base.netlist.instances.items()
+                      if library[cell].sequential and not library[cell].clock_gate}
+    if base_registers <= set(new.netlist.instances):
+        classes = {}
+        new.simulate(held)
+    else:
+        classes = correspond(new, held, 60, alone=set(new.netlist.instances) - set(base.netlist.instances))
+    log(f'register classes: {len(set(classes.values()))} of {len(classes)} registers merged by value')
     base.classes = classes
     base.simulate(held)
 

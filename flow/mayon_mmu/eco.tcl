@@ -318,8 +318,13 @@ proc remove_dead {name} {
     if {$busy} {
       continue
     }
+    # A new cell can die here too, when the routed cell that it fed is removed.
+    if {[lsearch -exact $::added $driver] >= 0} {
+      set ::added [lsearch -all -inline -not -exact $::added $driver]
+    } else {
+      incr ::removed
+    }
     odb::dbInst_destroy $driver
-    incr ::removed
     foreach output $outputs {
       odb::dbNet_destroy $output
     }
