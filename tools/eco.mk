@@ -27,8 +27,11 @@ eco-bench: $(ECO_SRC)/.patched
 
 eco-synth: $(ECO_SYNTH_DIR)/mayon_mmu.v
 
+# The inner make has its own rule for this netlist, so the rule stands only in the outer one.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/mayon_mmu.v: $(ECO_SRC)/.patched tools/synth.tcl $(SYNTH_SDC)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
 
 eco-layout: $(ECO_RESULTS)/final.def
 
