@@ -205,56 +205,109 @@ response always finds one. Mutant 4 survives because each bank has one page. Whi
 fill waits, every lookup to the bank misses, the misses fill the merge list and the miss queue,
 and the guard then stops the grants, so the bank never sees the sustained hits that would starve
 the fill. Both checks need an always-present page per bank whose lookups do not count against
-the limit of three, and that did not fit in five minutes. Until then the testbench runs
+the limit of three, and that did not fit in five minutes. Until then the testbench scenarios
 ``walk_response_slot`` and ``fill_under_hits`` below are the only checks of the withheld grant
 and the urgent fill slot.
 
 The pipeline run takes 253 s of its 300 s limit, so a slower or busier machine can stop it.
 
-Testbench runs
---------------
+Testbench scenarios
+-------------------
 
-Each counterexample became a testbench run. X and Y are two pages in one TLB set with separate
-leaf tables, for example VPN ``0x000000400`` and ``0x000000600`` (bank 0, set 0, tags 2 and 3). Every
-run checks exactly one response per accepted tag, with the value of the reference model.
+Each counterexample became a directed phase of an existing testbench run. X and Y are two pages
+in one TLB set with separate leaf tables, for example VPN ``0x005000400`` and ``0x005000600``
+(bank 0, set 0). Every phase checks exactly one response per accepted tag with the value of the
+reference model, and the event counters that the scenario implies. Runs are named as in the
+design's bench list, and a phase by the label it prints.
 
-``test=merge_same_set`` (messages 1)
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - model
+     - run and phase
+     - status
+   * - ``merge_same_set``
+     - messages 1
+     - ``test=walkers,seed=4``, merge same set
+     - covered by
+   * - ``second_walk_present``
+     - messages 2
+     - ``test=duplicate,seed=11``, second walk and duplicate
+     - covered by
+   * - ``merge_after_fault``
+     - messages 3
+     - ``test=faults,seed=8``, merge after fault
+     - covered by
+   * - ``merge_at_release``
+     - pipeline 1
+     - ``test=walkers,seed=4``, merge at release
+     - covered by
+   * - ``miss_queue_full``
+     - pipeline 2
+     - ``test=walkers,seed=4``, miss queue full
+     - covered by
+   * - ``walk_response_slot``
+     - pipeline 3
+     - ``test=conflict,seed=3``, response slot
+     - covered by
+   * - ``fill_under_hits``
+     - pipeline 4
+     - ``test=conflict,seed=3``, fill under hits
+     - partly covered by, the 16-cycle wait is bounded from the response only
+
+``merge_same_set``
   Port 1 looks up X and misses. Port 0 looks up X one cycle later and Y one cycle after that,
-  while the L2 model holds back the line of the X walk. The second X lookup must merge and the Y
-  lookup must start its own walk (merge and walk counters 1 and 2). Y's answer must be Y's PTE.
+  while the L2 model holds X's leaf line for 300 cycles. We check 2 walks, 1 merge, 3 misses and
+  2 TLB fills, and that Y is answered with Y's PTE before X's line returns.
 
-``test=second_walk_present`` (messages 2)
-  Every walker but one is kept busy with a walk whose line is held back. X misses and takes the
-  last walker, a miss to a new page Z stops at the queue head because no walker is free, and a
-  second X miss waits behind it. The X line is then returned, so the X walk answers, fills and is
-  released. Then one held walk is let go, Z takes that walker and the second X miss starts a new
-  walk while X is in the TLB. The bench's no-duplicate assertion must hold on that fill, and a
-  later X lookup must hit once.
+``second_walk_present``
+  P takes one walker, fifteen slow walks hold the others, a sixteenth miss waits at the queue
+  head for a free walker and a second miss to P waits behind it. P's walk ends fast, and its
+  walker goes to the waiting miss, so the second P miss starts a new walk later while P is in
+  the TLB. P's PTE is changed after the first walk read it, and the second answer must be the new
+  PTE. We check 18 walks, 0 merges and 18 TLB fills. Three more pages then fill the set, and
+  three rounds over all four pages must give 12 TLB hits and no miss, which fails if P is held
+  in two ways.
 
-``test=merge_after_fault`` (messages 3)
-  Port 1 and port 0 look up X in consecutive cycles, so the second merges. The L2 model returns
-  beat 1 of the X line with ``l2_rsp_error`` set. Both tags must be answered with fault 2, ppn 0
-  and perm 0, and nothing is filled.
+``merge_after_fault``
+  Port 1 and port 0 look up X in consecutive cycles. The leaf line carries ``l2_rsp_error`` on
+  beat 1. Both tags must get fault 2 with PPN 0 and perm 0, with 1 walk, 1 merge and no TLB or
+  prefetch fill.
 
-``test=merge_at_release`` (pipeline 1)
-  Port 0 looks up X, its walk completes and its demand fill is written. Port 1 then looks up X
-  once, with the lookup moved one cycle later in each of 24 sub-runs, starting at the cycle of
-  the demand response. One of these offsets puts the miss in the walk table in the cycle that the
-  walker is released. Every sub-run must answer the port 1 tag exactly once with X's translation,
-  either as a hit or from the walker.
+``merge_at_release``
+  In the design a lone miss cannot reach the walk table in the release cycle, because the
+  walker stays busy 8 cycles after its fill and a lookup that read the bank before the fill
+  reaches the table about 5 cycles after its read. Moving one lookup through 24 offsets, as
+  the model did, therefore never meets the release. Instead port 0 misses on X, port 1 sends
+  nine misses to M and then one to X. M's list fills, the ninth M miss stops at the queue head
+  and the X miss waits behind it until M's line returns. M's line latency grows by one cycle in
+  each of 24 sub-runs. Every sub-run must answer both X tags with X's translation and show
+  11 misses as 2 walks and 9 merges or as 3 walks and 8 merges. The sub-runs must go from the
+  first to the second exactly once, so one of them puts the X miss in the release cycle. The
+  release cycle itself is bracketed in this way and is not seen at the ports.
 
-``test=miss_queue_full`` (pipeline 2)
-  The L2 model holds back every line. Both ports miss on full rate, first to as many pages as
-  there are walkers, then only to those pages until every merge list holds eight entries, and on
-  after that. The miss queue must fill to 16 entries without an overflow, ``lsu0_req_ready`` and
-  ``lsu1_req_ready`` must fall, and once the lines are returned every tag is answered.
+``miss_queue_full``
+  The L2 model holds every line. Both ports send twelve rounds of misses to one page per walker,
+  eight pages per port in separate banks. Acceptance must stop at exactly 148 lookups (16 lists
+  of 8, 16 queue entries and two lookups in each port queue), with ``lsu0_req_ready`` and
+  ``lsu1_req_ready`` low, and the counters must read 148 lookups, 16 walks and 112 merges. Once
+  the lines are returned all 192 lookups are answered.
 
-``test=walk_response_slot`` (pipeline 3, covered by the bench only)
-  Port 0 hits every cycle on a page kept in the TLB, while walks for misses of port 0 complete.
-  Each walk response must leave within 6 cycles of reaching the port's staging buffer, and no
-  cycle may carry two responses on one port.
+``walk_response_slot``
+  Four walks with port 0 idle give the cycles from the last beat of the leaf line to the
+  response, which must be the same for all four. Port 0 then hits every cycle on one page while
+  eight walks of its own misses end. Each of these responses may take at most 4 cycles more,
+  the specification's limit after a staged response first finds its slot taken, and at least
+  one must take longer than idle. We check 360 TLB hits, 8 walks and 0 merges. The staging buffer
+  is not seen at the ports, so the model's 6-cycle limit is checked through this bound.
 
-``test=fill_under_hits`` (pipeline 4)
-  Both ports hit every cycle on pages in bank 0, in the same half of the bank as a page W, whose
-  walk then completes. W's TLB fill must be written within 16 cycles of its fill buffer entry plus
-  the read and write slots, the walker must be released, and a W lookup after that must hit.
+``fill_under_hits``
+  Both ports look up pages of bank 0 in every cycle, in the half of the bank that holds W's set,
+  and port 0 misses on W. The fill buffer entry is not seen at the ports. We therefore count from
+  W's response and require, while the lookups still run, that 48 cycles later STATUS shows no
+  busy walker and the TLB-fill counter reads 1. The 48 cycles hold the 16-cycle wait, the read
+  and write, the 8-cycle hold and the release, with about 12 cycles for the fill network and the
+  STATUS path. We check that every other lookup hit (TLB or prefetch buffer), 1 walk, 0 merges
+  and 1 TLB fill, and that W then hits once. A fill that never became urgent would leave the
+  walker busy for the whole phase, but a wait of up to about 28 cycles would also pass.

@@ -62,6 +62,7 @@ module mayon_tb;
   localparam logic [35:0] TABLES_BASE = 36'h0_0300_0000;
   localparam logic [35:0] VICTIM_BASE = 36'h0_0380_0000;
   localparam logic [15:0] ASID_ALL = 16'hFFFF;
+  localparam logic [35:0] DIRECTED_BASE = 36'h0_0500_0000;
 
   // PORTS
   logic clk;
@@ -157,6 +158,7 @@ module mayon_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   bit trace = 0;
+  bit trace_release = 0;
   real period_ns = 0.952;
   longint max_cycles = 400000;
 
@@ -273,6 +275,11 @@ module mayon_tb;
   // directed answers, keyed by {asid, vpn}
   xlate_t strict_answer [logic [51:0]];
   xlate_t last_answer [logic [51:0]];
+  longint answer_cycle [logic [51:0]];
+
+  // leaf line of each walker read, and the cycle of its last beat
+  logic [45:0] read_line [16];
+  longint line_done_cycle [logic [45:0]];
 
   // MESSAGES
   function automatic void fail(string text);
@@ -447,6 +454,7 @@ module mayon_tb;
                      port, tag, record.vpn, record.asid, xlate_text(rsp_value[port]),
                      xlate_text(strict_answer[{record.asid, record.vpn}])));
     last_answer[{record.asid, record.vpn}] = rsp_value[port];
+    answer_cycle[{record.asid, record.vpn}] = cycle;
     if (!record.zombie)
       for (int i = record.root_index; i < root_log.size(); i++)
         add_cached_root(record.asid, root_log[i]);
@@ -690,6 +698,10 @@ module mayon_tb;
     retire_zombies();
 
     l2.sample(l2_link_up, l2_req_valid, l2_req_addr, l2_req_id, cycle);
+    if (l2_link_up && l2_req_valid)
+      read_line[l2_req_id] = l2_req_addr;
+    if (l2_link_up && l2_rsp_valid && l2_rsp_beat)
+      line_done_cycle[read_line[l2_rsp_id]] = cycle;
 
     // port rules around resets
     if (checks_on && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
@@ -927,6 +939,7 @@ module mayon_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace = $test$plusargs("trace");
+    trace_release = $test$plusargs("trace_release");
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
@@ -1135,6 +1148,17 @@ module mayon_tb;
     for (int i = 0; i < 12; i++)
       axi_read(REG_COUNTER + 12'(4 * i), counts[i]);
   endtask
+
+  task automatic read_count(int index, output int value);
+    logic [31:0] data;
+    axi_read(REG_COUNTER + 12'(4 * index), data);
+    value = int'(data);
+  endtask
+
+  // the answer of a directed page is exactly the table's translation today
+  function automatic void expect_exact(logic [35:0] vpn, logic [15:0] asid = ASID_A);
+    strict_answer[{asid, vpn}] = tables.translate(root_a, vpn, tables.epoch);
+  endfunction
 
   // The counters must add up once the MMU is idle: every lookup is a TLB
   // hit, a prefetch hit or a miss, and every miss starts a walk or merges.
@@ -1365,6 +1389,150 @@ module mayon_tb;
     stop_traffic();
     wait_idle("conflict");
     check_counters("conflict");
+
+    write_ctrl(1, 0, 1);
+    l2.beat_gap_max = 0;
+    map_range(root_a, DIRECTED_BASE + 36'h3000, 512, 1);
+    map_range(root_a, DIRECTED_BASE + 36'h3400, 512, 1);
+    probe(1, DIRECTED_BASE + 36'h31F9);
+    probe(1, DIRECTED_BASE + 36'h35FC);
+    walk_response_slot();
+    fill_under_hits();
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // Port 0 hits every cycle on one page while walks of its own misses end.
+  // A staged walk response leaves at most four cycles after it first finds
+  // the slot taken, so from the last beat of its leaf line it may take at
+  // most four cycles more than with the port idle.
+  localparam int SLOT_WAIT = 4;
+
+  task automatic walk_response_slot();
+    logic [35:0] hot;
+    logic [35:0] pages [$];
+    logic [31:0] counts [12];
+    logic [45:0] line;
+    int quiet;
+    int delay;
+    int slowest;
+    int hot_count;
+
+    hot = HOT_BASE + 36'h4;
+    probe(0, hot);
+    for (int k = 0; k < 12; k++) begin
+      pages.push_back(DIRECTED_BASE + 36'h3000 + 36'(8 * k + 1));
+      expect_exact(pages[k]);
+      l2.latency_for[tables.leaf_line(root_a, pages[k])] = 20;
+    end
+    wait_idle("before response slot");
+
+    // the same walk with the port idle
+    quiet = 0;
+    for (int k = 0; k < 4; k++) begin
+      probe(0, pages[k]);
+      line = tables.leaf_line(root_a, pages[k]);
+      delay = int'(answer_cycle[{ASID_A, pages[k]}] - line_done_cycle[line]);
+      if (k > 0 && delay != quiet)
+        fail($sformatf("response slot: idle walk responses take %0d and %0d cycles after the last beat", quiet, delay));
+      quiet = delay;
+    end
+    wait_idle("idle walks");
+
+    clear_counters();
+    hot_count = 0;
+    for (int k = 4; k < 12; k++) begin
+      for (int i = 0; i < 40; i++) begin
+        lookup(0, hot);
+        hot_count++;
+      end
+      lookup(0, pages[k]);
+    end
+    for (int i = 0; i < 40; i++) begin
+      lookup(0, hot);
+      hot_count++;
+    end
+    wait_idle("response slot");
+    slowest = 0;
+    for (int k = 4; k < 12; k++) begin
+      line = tables.leaf_line(root_a, pages[k]);
+      delay = int'(answer_cycle[{ASID_A, pages[k]}] - line_done_cycle[line]);
+      if (delay > slowest)
+        slowest = delay;
+      if (delay > quiet + SLOT_WAIT)
+        fail($sformatf("response slot: walk response for %09h left %0d cycles after its last beat, idle %0d, limit %0d",
+                       pages[k], delay, quiet, quiet + SLOT_WAIT));
+    end
+    note($sformatf("response slot: walk responses %0d cycles after the last beat when idle, at most %0d under hits",
+                   quiet, slowest));
+    if (slowest == quiet)
+      fail("response slot: no walk response found its slot taken");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 32'(hot_count) || counts[COUNT_WALKS] != 8 || counts[COUNT_MERGES] != 0)
+      fail($sformatf("response slot: %0d TLB hits and %0d walks, %0d merges, expected %0d, 8 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_WALKS], counts[COUNT_MERGES], hot_count));
+    check_counters("response slot");
+  endtask
+
+  // Both ports hit bank 0 in every cycle, in the half that holds W's set, so
+  // W's fill read only gets the bank as an urgent fill. The fill buffer entry
+  // is not seen at the ports, so the limit counts from W's response: the
+  // 16-cycle wait, the read and write, the 8-cycle hold and the release, with
+  // about 12 cycles for the fill network and the STATUS path.
+  localparam int FILL_LIMIT = 48;
+
+  task automatic fill_under_hits();
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [31:0] status;
+    logic [31:0] fills;
+    logic [31:0] counts [12];
+    longint answered_at;
+    int hot_count;
+
+    page = DIRECTED_BASE + 36'h3440;
+    expect_exact(page);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i));
+    warm(hot);
+    clear_counters();
+    hot_count = 0;
+    for (int i = 0; i < 300; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      hot_count += 2;
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    answered_at = answer_cycle[{ASID_A, page}];
+    while (cycle < answered_at + FILL_LIMIT)
+      @(posedge clk);
+    read_status(status);
+    axi_read(REG_COUNTER + 4 * COUNT_TLB_FILLS, fills);
+    if (trace_release)
+      note($sformatf("fill under hits: W answered in cycle %0d, STATUS read %08h by cycle %0d", answered_at, status, cycle));
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail("fill under hits: the hits ended before the walker was checked");
+    if (status[12:8] != 0 || fills != 1)
+      fail($sformatf("fill under hits: %0d busy walkers and %0d TLB fills %0d cycles after W was answered, expected 0 and 1",
+                     status[12:8], fills, FILL_LIMIT));
+    wait_idle("fill under hits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS] != 32'(hot_count) || counts[COUNT_WALKS] != 1 ||
+        counts[COUNT_MERGES] != 0 || counts[COUNT_TLB_FILLS] != 1)
+      fail($sformatf("fill under hits: %0d TLB and prefetch hits, %0d walks, %0d merges, %0d TLB fills, expected %0d, 1, 0 and 1",
+                     counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS], counts[COUNT_WALKS], counts[COUNT_MERGES],
+                     counts[COUNT_TLB_FILLS], hot_count));
+    check_counters("fill under hits");
+    clear_counters();
+    probe(1, page);
+    wait_idle("W after the fill");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("fill under hits: W after the fill gave %0d TLB hits and %0d misses, expected 1 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
   endtask
 
   // EVERY WALKER BUSY, MISSES ON BOTH PORTS
@@ -1493,6 +1661,166 @@ module mayon_tb;
     stop_traffic();
     wait_idle("walkers random");
     check_counters("walkers random");
+
+    merge_same_set();
+    merge_at_release();
+    miss_queue_full();
+  endtask
+
+  // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
+  // same set with its own leaf table, one cycle after that. X merges, Y walks.
+  task automatic merge_same_set();
+    logic [35:0] page_x;
+    logic [35:0] page_y;
+    logic [31:0] counts [12];
+
+    page_x = DIRECTED_BASE + 36'h400;
+    page_y = DIRECTED_BASE + 36'h600;
+    map_range(root_a, page_x, 1, 1);
+    map_range(root_a, page_y, 1, 1);
+    expect_exact(page_x);
+    expect_exact(page_y);
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    l2.latency_for[tables.leaf_line(root_a, page_x)] = 300;
+    l2.latency_for[tables.leaf_line(root_a, page_y)] = 20;
+    wait_idle("before merge same set");
+    clear_counters();
+    lookup(1, page_x);
+    wait_cycles(1);
+    lookup(0, page_x);
+    lookup(0, page_y);
+    wait_idle("merge same set");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != 2 || counts[COUNT_MERGES] != 1 || counts[COUNT_MISSES] != 3 ||
+        counts[COUNT_TLB_FILLS] != 2)
+      fail($sformatf("merge same set: %0d walks, %0d merges, %0d misses, %0d TLB fills, expected 2, 1, 3 and 2",
+                     counts[COUNT_WALKS], counts[COUNT_MERGES], counts[COUNT_MISSES], counts[COUNT_TLB_FILLS]));
+    if (answer_cycle[{ASID_A, page_y}] >= answer_cycle[{ASID_A, page_x}])
+      fail("merge same set: Y was not answered before the held X line returned");
+    check_counters("merge same set");
+  endtask
+
+  // A miss to X that reaches the walk table in the cycle X's walker is
+  // released must still be answered. With the hold after the demand fill no
+  // lone lookup gets there, so the miss waits in the queue behind a miss to M,
+  // whose merge list is full, and M's line latency moves its release by one
+  // cycle per sub-run. The sub-runs must go from merge to a new walk exactly once.
+  localparam int RELEASE_RUNS = 24;
+  localparam int RELEASE_FIRST = 34;
+
+  task automatic merge_at_release();
+    logic [35:0] page;
+    logic [35:0] blocker;
+    int walks_before;
+    int merges_before;
+    int walks;
+    int merges;
+    int outcome [$];
+    int changes;
+
+    write_ctrl(1, 0, 1);
+    l2.beat_gap_max = 0;
+    l2.latency_min = 10;
+    l2.latency_max = 10;
+    map_range(root_a, DIRECTED_BASE + 36'h1000, 512, 1);
+    map_range(root_a, DIRECTED_BASE + 36'h1200, 512, 1);
+    probe(0, DIRECTED_BASE + 36'h11F8);
+    probe(1, DIRECTED_BASE + 36'h13F9);
+    wait_idle("release warm-up");
+    for (int k = 0; k < RELEASE_RUNS; k++) begin
+      page = DIRECTED_BASE + 36'h1000 + 36'(8 * k);
+      blocker = DIRECTED_BASE + 36'h1200 + 36'(8 * k + 1);
+      expect_exact(page);
+      expect_exact(blocker);
+      l2.latency_for[tables.leaf_line(root_a, page)] = 40;
+      l2.latency_for[tables.leaf_line(root_a, blocker)] = RELEASE_FIRST + k;
+      read_count(COUNT_WALKS, walks_before);
+      read_count(COUNT_MERGES, merges_before);
+      lookup(0, page);
+      wait_cycles(2);
+      for (int i = 0; i < MERGE_DEPTH + 1; i++)
+        lookup(1, blocker);
+      lookup(1, page);
+      wait_idle("merge at release");
+      read_count(COUNT_WALKS, walks);
+      read_count(COUNT_MERGES, merges);
+      walks -= walks_before;
+      merges -= merges_before;
+      if (trace_release)
+        note($sformatf("merge at release %0d: %0d walks, %0d merges, X answered in cycle %0d, M line in cycle %0d",
+                       k, walks, merges, answer_cycle[{ASID_A, page}],
+                       line_done_cycle[tables.leaf_line(root_a, blocker)]));
+      if (walks + merges != MERGE_DEPTH + 3 || walks < 2 || walks > 3)
+        fail($sformatf("merge at release %0d: %0d walks and %0d merges, expected 2 and %0d or 3 and %0d",
+                       k, walks, merges, MERGE_DEPTH + 1, MERGE_DEPTH));
+      outcome.push_back(walks);
+    end
+    changes = 0;
+    for (int k = 1; k < RELEASE_RUNS; k++)
+      if (outcome[k] != outcome[k - 1])
+        changes++;
+    if (outcome[0] != 2 || outcome[RELEASE_RUNS - 1] != 3 || changes != 1)
+      fail($sformatf("merge at release: the sub-runs do not go from merge to new walk once (%p)", outcome));
+    write_ctrl(1, 1, 1);
+    l2.beat_gap_max = 3;
+    check_counters("merge at release");
+  endtask
+
+  // Every line held back, both ports miss at full rate to one page per
+  // walker until every merge list is full, then the miss queue fills.
+  task automatic miss_queue_full();
+    logic [35:0] pages [2][8];
+    longint accepted_before;
+    longint accepted_held;
+    logic [31:0] counts [12];
+    int lookups;
+
+    write_ctrl(1, 0, 1);
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < 8; i++) begin
+        pages[port][i] = DIRECTED_BASE + 36'h2000 + 36'(64 * port + 8 * i + 2 * port + i % 2);
+        map_range(root_a, pages[port][i], 1, 1);
+        expect_exact(pages[port][i]);
+      end
+    wait_idle("before miss queue full");
+    clear_counters();
+    l2.latency_min = 1000000;
+    l2.latency_max = 1000000;
+    accepted_before = accepted[0] + accepted[1];
+    lookups = 0;
+    for (int round = 0; round < 12; round++)
+      for (int i = 0; i < 8; i++) begin
+        lookup(0, pages[0][i]);
+        lookup(1, pages[1][i]);
+        lookups += 2;
+      end
+    wait_cycles(300);
+    accepted_held = accepted[0] + accepted[1] - accepted_before;
+    wait_cycles(100);
+    // lists of eight, a full miss queue and two lookups in each port queue
+    if (accepted[0] + accepted[1] - accepted_before != accepted_held ||
+        accepted_held != NUM_WALKERS * MERGE_DEPTH + 16 + 4)
+      fail($sformatf("miss queue full: %0d lookups accepted with every line held, then %0d, expected %0d",
+                     accepted_held, accepted[0] + accepted[1] - accepted_before,
+                     NUM_WALKERS * MERGE_DEPTH + 16 + 4));
+    if (lsu0_req_ready || lsu1_req_ready)
+      fail("miss queue full: a port is ready with the miss queue full");
+    read_counters(counts);
+    if (counts[COUNT_LOOKUPS] != 32'(accepted_held) || counts[COUNT_WALKS] != NUM_WALKERS ||
+        counts[COUNT_MERGES] != NUM_WALKERS * (MERGE_DEPTH - 1))
+      fail($sformatf("miss queue full: %0d lookups, %0d walks, %0d merges with every line held, expected %0d, %0d and %0d",
+                     counts[COUNT_LOOKUPS], counts[COUNT_WALKS], counts[COUNT_MERGES], accepted_held,
+                     NUM_WALKERS, NUM_WALKERS * (MERGE_DEPTH - 1)));
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle;
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    wait_idle("miss queue full");
+    if (accepted[0] + accepted[1] - accepted_before != lookups)
+      fail($sformatf("miss queue full: %0d of %0d lookups accepted", accepted[0] + accepted[1] - accepted_before, lookups));
+    write_ctrl(1, 1, 1);
+    check_counters("miss queue full");
   endtask
 
   // ROOT REWRITE, CONTROL RESET, CORE RESET WITHOUT ROOT
@@ -1877,6 +2205,8 @@ module mayon_tb;
     wait_idle("faults");
     check_counters("faults");
 
+    merge_after_fault();
+
     // global page found under another ASID from the TLB
     global_vpn = COLD_BASE + 36'd600;
     tables.map_page(root_a, global_vpn, 40'h00_0C0F_FEE0, 7'b1100111);
@@ -1942,6 +2272,33 @@ module mayon_tb;
       fail($sformatf("walk cache on: %0d reads and %0d walk-cache hits for %0d walks",
                      counts[COUNT_L2_READS], counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
     check_counters("walk cache on");
+  endtask
+
+  // Two misses to X in consecutive cycles share one walk whose leaf line
+  // carries an L2 error on beat 1. Both get the access fault and nothing fills.
+  task automatic merge_after_fault();
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    xlate_t answer;
+
+    page = FAULT_BASE + 36'h0_0000_3000;
+    map_range(root_a, page, 8, 4);
+    tables.set_line_error(tables.leaf_line(root_a, page), 1);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 60;
+    answer = '0;
+    answer.fault = FAULT_ACCESS;
+    strict_answer[{ASID_A, page}] = answer;
+    clear_counters();
+    lookup(1, page);
+    wait_cycles(1);
+    lookup(0, page);
+    wait_idle("merge after fault");
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != 1 || counts[COUNT_MERGES] != 1 || counts[COUNT_TLB_FILLS] != 0 ||
+        counts[COUNT_PB_FILLS] != 0)
+      fail($sformatf("merge after fault: %0d walks, %0d merges, %0d TLB fills, %0d prefetch fills, expected 1, 1, 0 and 0",
+                     counts[COUNT_WALKS], counts[COUNT_MERGES], counts[COUNT_TLB_FILLS], counts[COUNT_PB_FILLS]));
+    check_counters("merge after fault");
   endtask
 
   // PREDICTOR SWEEPS
@@ -2148,6 +2505,7 @@ module mayon_tb;
     l2.latency_for[tables.leaf_line(root_a, page)] = 60;
     for (int i = 0; i < NUM_WALKERS; i++)
       fillers.push_back(COLD_BASE + 36'h0_0000_1000 + 36'(64 * i + 1));
+    expect_exact(page);
     lookup(0, page);
     for (int i = 0; i < NUM_WALKERS - 1; i++)
       lookup(1, fillers[i]);
@@ -2163,10 +2521,20 @@ module mayon_tb;
     answer.perm = 7'b1100011;
     answer.fault = FAULT_NONE;
     tables.map_page(root_a, page, answer.ppn, answer.perm);
+    // The second miss reads the leaf line after the change, so it must answer
+    // with the new PTE once the first has been answered with the old one.
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    strict_answer[{ASID_A, page}] = answer;
     wait_idle("second walk");
 
-    axi_read(REG_COUNTER + 4 * COUNT_WALKS, counts[0]);
-    walks_before = int'(counts[0]);
+    read_counters(counts);
+    walks_before = int'(counts[COUNT_WALKS]);
+    if (walks_before != NUM_WALKERS + 2 || counts[COUNT_MERGES] != 0 ||
+        counts[COUNT_TLB_FILLS] != NUM_WALKERS + 2)
+      fail($sformatf("second walk: %0d walks, %0d merges, %0d TLB fills, expected %0d, 0 and %0d",
+                     walks_before, counts[COUNT_MERGES], counts[COUNT_TLB_FILLS], NUM_WALKERS + 2,
+                     NUM_WALKERS + 2));
 
     // three more pages into the same set of the same bank
     for (int k = 0; k < 3; k++)
@@ -2174,7 +2542,6 @@ module mayon_tb;
     wait_idle("set filled");
 
     // every page of the set must hit, with the newest answer for P
-    strict_answer[{ASID_A, page}] = answer;
     clear_counters();
     l2.latency_min = 10;
     l2.latency_max = 20;
@@ -2185,8 +2552,6 @@ module mayon_tb;
     end
     wait_idle("duplicate");
     read_counters(counts);
-    if (walks_before != NUM_WALKERS + 2)
-      note($sformatf("duplicate: %0d walks before the set was filled, %0d exercise the second walk", walks_before, NUM_WALKERS + 2));
     if (counts[COUNT_TLB_HITS] != 12 || counts[COUNT_MISSES] != 0)
       fail($sformatf("duplicate: %0d TLB hits and %0d misses for four pages of one set, expected 12 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
