@@ -1,0 +1,54 @@
+=================
+Integration notes
+=================
+
+We hand over the routed base database, its GDS, the timing and IR reports
+and the restructuring record. Stepping B is not closed yet (see *Stepping B
+ECO*), so only the base views are built by ``make handoff``.
+
+Views
+=====
+
+==================  =========================================================
+view                file in ``build/handoff``
+==================  =========================================================
+GDS                 ``mayon_mmu.gds`` (the two macros kept as abstracts)
+LEF                 ``mayon_mmu.lef``
+Liberty             ``mayon_mmu_ss.lib``, ``_tt.lib``, ``_ff.lib``, one session a corner
+netlist             ``mayon_mmu.v``
+SPEF                ``mayon_mmu_ss.spef``, ``_tt.spef``, ``_ff.spef`` (one RC set)
+SDC                 ``mayon_mmu.sdc``; ``mayon_mmu_views.sdc`` without driving cells
+==================  =========================================================
+
+The Liberty views are written from constraints without ``set_driving_cell``,
+so the clock port's driver is not counted into every arc.
+
+Clocks and resets
+=================
+
+- ``clk`` enters at mid-height on the west edge. ``clk_axi_phase`` must come
+  from the chip's clock controller in step with the AXI4-Lite master, since
+  ``clk_axi`` rises on the ``clk`` edge after the phase is sampled high.
+- ``rst_n`` and ``axi_aresetn`` are synchronised inside the block (``clk``
+  and ``clk_axi``), and must be held low for at least 8 ``clk`` cycles.
+- In test, ``test_mode`` opens the divider gate and bypasses both
+  synchronisers; ``scan_en`` drives a buffer tree to every scan flop and the
+  clock gates' test enables. The 16 chains run from ``scan_in[i]`` to
+  ``scan_out[i]``; SDFH flops have only QN, so every chain inverts.
+
+Budgets and margins
+===================
+
+- Port budgets count from the mean clock arrival at the registers: 380 ps at
+  the lookup ports, 430 ps at the L2 port, 950 ps against ``clk_axi`` at
+  AXI4-Lite. Port registers lie within 22 ps of the mean arrival (clone-2).
+- Insertion delay is about 420 ps on average and 459 ps at most for ``clk``
+  (clone-2, estimated parasitics), over the 380 ps the neighbours were
+  balanced to. The integration's tree must absorb that difference until the
+  block meets its target.
+- The block's IR analysis assumes chip M8 straps every 40 um per net, VSS at
+  y = 10 + 40k um and VDD at 30 + 40k um from the south edge
+  (``signoff/mayon_mmu.power.toml``). Another offset changes the feed points.
+  With these feeds the drop misses the limit at the prefetch-buffer macros.
+- Macro power figures (3.5 mW per 64x256, 2.0 mW per 128x64) and every path
+  that ends at a macro rest on typical-only views and are estimates.
