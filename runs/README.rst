@@ -81,8 +81,20 @@ named in the last column.
      - 9,002
      - 695
      - 47,051 um2, 65%
-     - `first_layouts.rst`_
+     - `first_layouts.rst`_, `signoff_clone1.rst`_
+   * - clone-2
+     - c5406b8, 16 walkers
+     - GDS
+     - +48.3
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 46,414 um2, 64%
+     - `clone2.rst`_
 
 .. _walkers.rst: walkers.rst
 .. _resets.rst: resets.rst
 .. _first_layouts.rst: first_layouts.rst
+.. _clone2.rst: clone2.rst
+.. _signoff_clone1.rst: signoff_clone1.rst
