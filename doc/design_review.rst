@@ -123,7 +123,9 @@ First review
        freeze.
      - global-route run of the first floorplan in runs/, with its congestion
        report and the M6 track count at the cut
-     - run pending
+     - done, run4 (``runs/first_layouts.rst``): M6 over the stacks 23%
+       used at the west cut (356 of 1,541 tracks); the strips above and below
+       are at 64%, and 1,105 nets cross the cut, not 480
    * - 9
      - The read-modify-write TLB fill took two bank slots, and the
        requirements give a fill one write slot.
@@ -141,7 +143,8 @@ First review
        macros. The outline is fixed at freeze from the area of the scan
        netlist.
      - utilization of the placed design, from the utilization script
-     - run pending
+     - done, clone-2 (``runs/clone2.rst``): 607.5 by 121.5 um, 5:1, 61.9%
+       placed utilization from the floorplan script
    * - 11
      - The plan allowed 70 ps of flop overhead. The ASAP7 scan flop at SS has
        about 90 ps clock to QN, an inverter and about 25 ps setup, so a stage
@@ -152,12 +155,15 @@ First review
        the mean clock arrival, so only the derated share counts, and that part
        does not hold.
      - placed and routed timing at SS with scan flops
-     - run pending
+     - passes, clone-2: routed setup +48.3 ps at SS with scan flops, and the
+       sign-off slack check passes in both modes
 
-Not proved but noted: the insertion delay to the far banks is estimated at
-350 to 370 ps against 380 ps, and static IR drop cannot be judged before the
-M7 and chip M8 pitches are set. The insertion-delay script of the project and
-the IR check of sign-off cover both.
+Not proved but noted: the insertion delay to the far banks was estimated at
+350 to 370 ps against 380 ps, and static IR drop could not be judged before
+the M7 and chip M8 pitches were set. Both now fail on clone-2: insertion
+459 ps at most (the project's insertion script), and IR drop 31% on VDD at
+the prefetch-buffer macros with the feeds at the chip's M8 crossings
+(sign-off's ir check). Both stand in ``signoff/pending``.
 
 Second review
 =============
