@@ -967,7 +967,7 @@ module mayon_tb;
     join_none
   end
 
-  // SEQUENCER HELPERS
+  // SEQUENCER TASKS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
