@@ -23,7 +23,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/mayon_mmu.toml -j "$JOBS" --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/mayon_mmu.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # LAYOUT
 step synthesis make synth
