@@ -74,6 +74,73 @@ proc straps {net layer} {
   return $found
 }
 
+# M7 OVER THE REGISTER FILES
+# A prefetch-buffer register file draws about 11 mA on each rail, and with M7 straps of a net
+# 10.75 um apart its current ran up to 20 um along one strap from the chip's feed: the drop
+# was 6 to 7%. Over each macro narrower than two strap pitches, the M7 straps of both nets
+# are doubled to a 5.38 um pitch over it and its halo. The added straps run the core's height, like the others,
+# so the chip's M8 straps feed them too. A place too close to another M7 shape is skipped.
+set m7_pitch [expr {round(10.752 * $dbu)}]
+set m7_spacing [expr {round(0.2 * $dbu)}]
+set m7_shapes {}
+foreach net_name {VDD VSS} {
+  foreach strap [straps [$block findNet $net_name] $m7] {
+    lappend m7_shapes [list $net_name {*}$strap]
+  }
+}
+set added_m7 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set own [lsort -integer -index 0 [straps $net $m7]]
+  set low [tcl::mathfunc::min {*}[lmap strap $own {lindex $strap 2}]]
+  set high [tcl::mathfunc::max {*}[lmap strap $own {lindex $strap 3}]]
+  set full [lsearch -all -inline -index 3 -integer $own $high]
+  set first [lindex [lsort -integer -index 0 $full] 0]
+  set width [expr {[lindex $first 1] - [lindex $first 0]}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box getDX] >= 2 * $m7_pitch} {
+      continue
+    }
+    set start [expr {[lindex $first 0] + $m7_pitch / 2}]
+    set step [expr {([$box xMin] - $halo_dbu - $start) / $m7_pitch}]
+    for {set left [expr {$start + $step * $m7_pitch}]} {$left < [$box xMax] + $halo_dbu} {incr left $m7_pitch} {
+      set right [expr {$left + $width}]
+      if {$left < [$box xMin] - $halo_dbu || $right > [$box xMax] + $halo_dbu} {
+        continue
+      }
+      set clear 1
+      foreach shape $m7_shapes {
+        lassign $shape other other_left other_right
+        if {$other eq $net_name && $other_left == $left} {
+          set clear -1
+          break
+        }
+        if {$other_left < $right + $m7_spacing && $other_right > $left - $m7_spacing} {
+          set clear 0
+        }
+      }
+      if {$clear < 0} {
+        continue
+      }
+      if {!$clear} {
+        puts "no added M7 strap of $net_name at [expr {$left / double($dbu)}] um over [$inst getName]"
+        continue
+      }
+      odb::dbSBox_create $wire $m7 $left $low $right $high STRIPE
+      lappend m7_shapes [list $net_name $left $right $low $high]
+      incr added_m7
+    }
+  }
+}
+puts "M7 straps added over the register files: $added_m7"
+
+# The bars under the M7 straps come twice a pitch, the side bars below between them.
+set bar_step [expr {$bar_pitch / 2}]
 set bar_count 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -106,8 +173,8 @@ foreach net_name {VDD VSS} {
       }
       set m5_x [expr {([lindex $below 0] + [lindex $below 1]) / 2}]
       set m7_x [expr {($left + $right) / 2}]
-      set row [expr {($low + $margin - $first_bar + $bar_pitch - 1) / $bar_pitch}]
-      for {set y [expr {$first_bar + $row * $bar_pitch}]} {$y + $bar_height + $margin <= $high} {incr y $bar_pitch} {
+      set row [expr {($low + $margin - $first_bar + $bar_step - 1) / $bar_step}]
+      for {set y [expr {$first_bar + $row * $bar_step}]} {$y + $bar_height + $margin <= $high} {incr y $bar_step} {
         if {[info exists placed($left,$y)]} {
           continue
         }
@@ -126,6 +193,96 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "M5 to M7 bars over the macros: $bar_count"
+
+# M5 STRAPS BETWEEN M7 STRAPS
+# A register-file macro is 8.36 um wide, so it can lie between two M7 straps of a net, with
+# the only M5 strap of that net over its pins and no M6 left over it. That strap then fed
+# the macro from the core grid 40 um away, and the drop reached 31%. Each such strap gets
+# bars to the nearest M7 straps of its net on both sides that lie inside the macro's halo.
+# The bars of the two nets sit in rows of their own between the rows above, so that no bar
+# crosses one of the other net.
+set side_phases [list VSS [expr {$bar_pitch / 4}] VDD [expr {3 * $bar_pitch / 4}]]
+set side_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set v5 [grid_via $net M5]
+  set v6 [grid_via $net M6]
+  set v5_half [expr {([$v5 xMax] - [$v5 xMin]) / 2}]
+  set m5_straps [straps $net $m5]
+  set m7_straps [straps $net $m7]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set phase [dict get $side_phases $net_name]
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] - $halo_dbu}]
+    set east [expr {[$box xMax] + $halo_dbu}]
+    set low [expr {[$box yMin] - $halo_dbu}]
+    set high [expr {[$box yMax] + $halo_dbu}]
+    set inside {}
+    foreach top $m7_straps {
+      lassign $top left right
+      if {$left >= $west && $right <= $east} {
+        lappend inside [list $left $right]
+      }
+    }
+    set done {}
+    foreach strap $m5_straps {
+      lassign $strap m5_left m5_right
+      set m5_x [expr {($m5_left + $m5_right) / 2}]
+      if {$m5_x < [$box xMin] || $m5_x > [$box xMax] || $m5_x in $done} {
+        continue
+      }
+      lappend done $m5_x
+      set covered 0
+      set targets {}
+      foreach top $inside {
+        lassign $top left right
+        if {$m5_x >= $left && $m5_x <= $right} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      foreach side {west east} {
+        set best {}
+        foreach top $inside {
+          lassign $top left right
+          set distance [expr {$side eq "west" ? $m5_x - $right : $left - $m5_x}]
+          if {$distance > 0 && ($best eq {} || $distance < [lindex $best 0])} {
+            set best [list $distance $left $right]
+          }
+        }
+        if {$best ne {}} {
+          lappend targets [lrange $best 1 2]
+        }
+      }
+      set row [expr {($low + $margin - $first_bar - $phase + $bar_pitch - 1) / $bar_pitch}]
+      for {set y [expr {$first_bar + $phase + $row * $bar_pitch}]} {$y + $bar_height + $margin <= $high} {incr y $bar_pitch} {
+        set middle [expr {$y + $bar_height / 2}]
+        foreach target $targets {
+          lassign $target left right
+          set bar_left [expr {min($left, $m5_x - $v5_half)}]
+          set bar_right [expr {max($right, $m5_x + $v5_half)}]
+          odb::dbSBox_create $wire $m6 $bar_left $y $bar_right [expr {$y + $bar_height}] STRIPE
+          set m7_x [expr {($left + $right) / 2}]
+          foreach {via x} [list $v5 $m5_x $v6 $m7_x] {
+            set origin [$via getViaXY]
+            set dx [expr {[lindex $origin 0] - ([$via xMin] + [$via xMax]) / 2}]
+            set dy [expr {[lindex $origin 1] - ([$via yMin] + [$via yMax]) / 2}]
+            odb::dbSBox_create $wire [$via getBlockVia] [expr {$x + $dx}] [expr {$middle + $dy}] STRIPE
+          }
+          incr side_count
+        }
+      }
+    }
+  }
+}
+puts "M5 to M7 side bars over the macros: $side_count"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
