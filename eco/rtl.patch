@@ -61,26 +61,31 @@
    logic [1:0] head_bank [NUM_PORTS];
    logic [NUM_PORTS-1:0] candidate;
    logic [NUM_BANKS-1:0] urgent_fill;
-+  logic fill_first;
++  logic fill_first_q;
    logic conflict;
    logic priority_q;
  
 -  assign urgent_fill = fill_request & fill_urgent;
-+  assign urgent_fill = fill_request & (fill_urgent | {NUM_BANKS{fill_first}});
++  assign urgent_fill = fill_request & (fill_urgent | {NUM_BANKS{fill_first_q}});
  
    always_comb begin
      for (int p = 0; p < NUM_PORTS; p++) begin
-@@ -153,7 +156,8 @@
+@@ -153,9 +156,13 @@
    end
  
    // FILL BACKLOG
 -  // Walkers holding a line with fills pending, against the backlog threshold.
 +  // Walkers holding a line with fills pending, against the event's fixed
-+  // threshold and against the fill-priority threshold of CTRL.
++  // threshold and against the fill-priority threshold of CTRL. The
++  // fill-priority compare is registered to keep the count off the grant path,
++  // so fills take the slots one cycle after the count reaches the threshold.
    logic [4:0] pending_walkers;
    logic fill_backlog;
++  logic fill_first;
    logic ev_backlog_q;
-@@ -166,6 +170,7 @@
+ 
+   always_comb begin
+@@ -166,12 +173,15 @@
    end
  
    assign fill_backlog = pending_walkers >= 5'(BACKLOG_THRESHOLD);
@@ -88,6 +93,14 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
+       ev_backlog_q <= 1'b0;
++      fill_first_q <= 1'b0;
+     end else begin
+       ev_backlog_q <= fill_backlog;
++      fill_first_q <= fill_first;
+     end
+   end
+ 
 --- a/rtl/lookup_unit.sv
 +++ b/rtl/lookup_unit.sv
 @@ -57,6 +57,7 @@
