@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Find the logic that a functional ECO must add to a routed netlist.
 
-Both netlists are simulated with the same random values on ports, register
-outputs and macro outputs. Endpoints (register D pins, clock-gate enables,
-macro inputs and output ports) whose values differ mark the changed logic.
-Their cones are copied from the new netlist, down to nets that the routed
-netlist already holds, and written as a Tcl list of edits.
+Registers, ports and macro pins are matched by name. Both netlists are
+simulated on the same random values at those leaves, and the values propose
+which nets are equal. A net pair is taken only once it is proved, by an
+exhaustive comparison over a small cut of already proved nets. Endpoints
+(register D pins, clock-gate enables, macro inputs and output ports) that are
+not proved get the cone of the new netlist, copied down to proved nets.
 """
 
 import argparse
@@ -76,9 +77,11 @@ def compile_function(text, inputs):
     """Liberty sum of products into a Python function on bit-parallel ints."""
     expression = text.replace('!', '~').replace('*', '&').replace('+', '|')
     expression = re.sub(r'\s+', ' ', expression)
+    # a constant one is every bit of the word, as for tie cells
+    expression = re.sub(r'\b1\b', 'mask', expression)
     names = sorted(set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', expression)))
     for name in names:
-        if name not in inputs:
+        if name not in inputs and name != 'mask':
             raise ValueError(f'function {text} names {name}')
     arguments = ', '.join(inputs)
     return eval(f'lambda mask, {arguments}: ({expression}) & mask')
@@ -238,6 +241,8 @@ def read_verilog(path, top):
 
 
 # SIMULATION
+CONSTANT = 'constant'
+
 # Vectors come in slices of one bias each, so that wide compares and rare enables
 # toggle too: uniform, then most leaves zero or one, then a bias drawn per leaf.
 BIASES = [(0, 0), (0, 0), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1)]
@@ -278,9 +283,10 @@ class Model:
         self.endpoints = {}       # key: net
         self.registers = {}       # register name: instance
         self.seed_values = seed_values
-        self.classes = {}         # register: name of its class
+        self.leaf_nets = {}       # net: (leaf key, polarity)
         self.functions = {}
         self.order = []
+        self.combinational = set()
         for name, (cell_name, pins) in netlist.instances.items():
             cell = library.get(cell_name)
             for pin, net in pins.items():
@@ -302,9 +308,18 @@ class Model:
         values.clear()
         values["1'b0"] = 0
         values["1'b1"] = self.mask
+        leaves = self.leaf_nets
+        leaves["1'b0"] = (CONSTANT, 0)
+        leaves["1'b1"] = (CONSTANT, 1)
         for bit, direction in netlist.ports.items():
             if direction == 'input':
-                values[bit] = held.get(bit, self.leaf(('port', bit)))
+                net = netlist.find(bit)
+                if bit in held:
+                    values[net] = held[bit]
+                    leaves[net] = (CONSTANT, 1 if held[bit] else 0)
+                else:
+                    values[net] = self.leaf(('port', bit))
+                    leaves[net] = (('port', bit), 0)
         pending = []
         for name, (cell_name, pins) in netlist.instances.items():
             cell = self.library.get(cell_name)
@@ -314,13 +329,16 @@ class Model:
                 for pin, net in pins.items():
                     if pin in cell.outputs:
                         values[netlist.find(net)] = self.leaf(('clock', name))
+                        leaves[netlist.find(net)] = (('clock', name), 0)
                 self.endpoints[('enable', name)] = netlist.find(pins.get('ENA', "1'b1"))
             elif cell.sequential:
-                state = self.leaf(('register', self.classes.get(name, name)))
+                state = self.leaf(('register', name))
                 self.registers[name] = name
                 for pin, function in cell.outputs.items():
                     if pin in pins:
+                        inverted = self.sequential_output(function, 0) != 0
                         values[netlist.find(pins[pin])] = self.sequential_output(function, state) & self.mask
+                        leaves[netlist.find(pins[pin])] = (('register', name), 1 if inverted else 0)
                 if 'D' in pins:
                     self.endpoints[('register', name)] = netlist.find(pins['D'])
             elif not cell.outputs or all(f is None for f in cell.outputs.values()) and cell.inputs:
@@ -329,6 +347,7 @@ class Model:
                     base_pin = pin.split('[')[0]
                     if base_pin in cell.outputs or pin in cell.outputs:
                         values[netlist.find(net)] = self.leaf(('macro', name, pin))
+                        leaves[netlist.find(net)] = (('macro', name, pin), 0)
                     elif base_pin != 'clk':
                         self.endpoints[('macro', name, pin)] = netlist.find(net)
             else:
@@ -337,6 +356,7 @@ class Model:
             if direction == 'output' and not bit.startswith('scan_out'):
                 self.endpoints[('port', bit)] = netlist.find(bit)
         self.order = self.evaluate(pending)
+        self.combinational = set(self.order)
 
     @staticmethod
     def sequential_output(function, state):
@@ -389,52 +409,311 @@ class Model:
         return order
 
 
-# CHANGED LOGIC
-def popcount(value):
-    return bin(value).count('1')
+# PROOF
+# A truth table holds one bit per assignment of its cut nets. Small cuts use short tables,
+# and a cut that outgrows them is tried again on long ones.
+TABLE_SIZES = (12, 20)
+
+
+def variable_tables(count):
+    bits = 1 << count
+    tables = []
+    for index in range(count):
+        block = 1 << index
+        word = ((1 << block) - 1) << block
+        width = 2 * block
+        while width < bits:
+            word |= word << width
+            width *= 2
+        tables.append(word)
+    return tables, (1 << bits) - 1
+
+
+VARIABLES = {count: variable_tables(count) for count in TABLE_SIZES}
+
+
+def cofactor(table, index, value, tables, mask):
+    """The table with one variable fixed, still over every variable."""
+    shift = 1 << index
+    if value:
+        part = table & tables[index]
+        return part | (part >> shift)
+    part = table & ~tables[index] & mask
+    return part | (part << shift)
+
+
+class Unproven(Exception):
+    pass
+
+
+class Prover:
+    """Classes of proved equal nets across the routed (side 0) and new (side 1) netlists.
+
+    A net belongs to a class as a literal (class, polarity). Leaves of the same name
+    share a class. A combinational net joins a class once its cone, cut at nets of
+    known classes, has the same truth table as a member's cone over every assignment
+    of the cut, so a class never holds two different functions.
+    """
+
+    def __init__(self, base, new, base_values, cell_limit):
+        self.models = (base, new)
+        self.values = (base_values, new.values)
+        self.cell_limit = cell_limit
+        self.literal = ({}, {})
+        self.members = defaultdict(lambda: ([], []))
+        self.cuts = set()         # routed nets whose loads move to a new net
+        self.classes = 0
+        self.wide = False         # long tables, for the endpoint proofs only
+        for side, model in enumerate(self.models):
+            for net, (key, polarity) in model.leaf_nets.items():
+                self.bind(side, net, key, polarity)
+
+    def bind(self, side, net, identity, polarity):
+        self.literal[side][net] = (identity, polarity)
+        self.members[identity][side].append((net, polarity))
+
+    def fresh(self):
+        self.classes += 1
+        return ('class', self.classes)
+
+    @staticmethod
+    def context(depth, size=TABLE_SIZES[0]):
+        tables, mask = VARIABLES[size]
+        return {'memo': ({}, {}), 'variables': {}, 'cells': 0, 'depth': depth,
+                'tables': tables, 'mask': mask}
+
+    def variable(self, literal, context):
+        identity, polarity = literal
+        mask = context['mask']
+        if identity == CONSTANT:
+            return mask if polarity else 0
+        index = context['variables'].setdefault(identity, len(context['variables']))
+        if index >= len(context['tables']):
+            raise Unproven('variables')
+        table = context['tables'][index]
+        return table ^ mask if polarity else table
+
+    def table(self, side, net, depth, context):
+        memo = context['memo'][side]
+        if net in memo:
+            return memo[net]
+        model = self.models[side]
+        literal = self.literal[side].get(net)
+        driver = model.driver.get(net)
+        combinational = driver is not None and driver[0] in model.combinational
+        if literal is not None and (depth >= context['depth'] or not combinational
+                                    or (side == 0 and net in self.cuts)):
+            result = self.variable(literal, context)
+        elif not combinational:
+            raise Unproven
+        else:
+            context['cells'] += 1
+            if context['cells'] > self.cell_limit:
+                raise Unproven('cells')
+            name, pin = driver
+            cell_name, pins = model.netlist.instances[name]
+            cell = model.library[cell_name]
+            arguments = [self.table(side, model.netlist.find(pins[input_pin]), depth + 1, context)
+                         if input_pin in pins else 0 for input_pin in cell.inputs]
+            result = model.functions[cell_name][pin](context['mask'], *arguments)
+        memo[net] = result
+        return result
+
+    def alias(self, side, net):
+        """The literal of a known class that a net's cell computes from its inputs, if any."""
+        context = self.context(1)
+        try:
+            table = self.table(side, net, 0, context)
+        except Unproven:
+            return None
+        mask = context['mask']
+        if table in (0, mask):
+            return (CONSTANT, 1 if table else 0)
+        for identity, index in context['variables'].items():
+            if table == context['tables'][index]:
+                return (identity, 0)
+            if table == context['tables'][index] ^ mask:
+                return (identity, 1)
+        return None
+
+    def prove(self, base_net, new_net, polarity):
+        """True when base_net equals new_net (inverted when polarity is 1) for every cut value."""
+        for depth in (1, 2, 3):
+            for size in TABLE_SIZES:
+                context = self.context(depth, size)
+                try:
+                    left = self.table(0, base_net, 0, context)
+                    right = self.table(1, new_net, 0 if new_net not in self.literal[1] else depth, context)
+                except Unproven as reason:
+                    if str(reason) == 'variables' and size != TABLE_SIZES[-1] and self.wide:
+                        continue
+                    return False
+                if left == (right ^ context['mask'] if polarity else right):
+                    return True
+                break
+        return False
+
+    def extends(self, base_net, new_net, added):
+        """True when new_net, with the new registers of its support fixed at some value,
+        equals base_net for every value of the registers, ports and macro outputs."""
+        context = self.context(10 ** 6, TABLE_SIZES[-1])
+        try:
+            left = self.table(0, base_net, 0, context)
+            right = self.table(1, new_net, 0, context)
+        except Unproven:
+            return False
+        free = [index for identity, index in context['variables'].items()
+                if identity[0] == 'register' and identity[1] in added]
+        if len(free) > 4:
+            return False
+        for assignment in range(1 << len(free)):
+            table = right
+            for bit, index in enumerate(free):
+                table = cofactor(table, index, (assignment >> bit) & 1, context['tables'], context['mask'])
+            if table == left:
+                return True
+        return False
+
+    def candidates(self, net, by_value, limit):
+        """New nets with the value of a routed net or its complement, structural neighbours first."""
+        base, new = self.models
+        value = self.values[0].get(net)
+        if value is None:
+            return []
+        mask = new.mask
+        complement = ~value & mask
+        found = []
+        name, _ = base.driver[net]
+        cell_name, pins = base.netlist.instances[name]
+        for input_pin in base.library[cell_name].inputs:
+            literal = self.literal[0].get(base.netlist.find(pins.get(input_pin, '')))
+            if literal is None or literal[0] == CONSTANT:
+                continue
+            for partner, _ in self.members[literal[0]][1][:4]:
+                for reader, _ in new.loads.get(partner, [])[:16]:
+                    if reader not in new.combinational:
+                        continue
+                    reader_cell, reader_pins = new.netlist.instances[reader]
+                    for output_pin in new.library[reader_cell].outputs:
+                        if output_pin in reader_pins:
+                            output = new.netlist.find(reader_pins[output_pin])
+                            output_value = new.values.get(output)
+                            if output_value == value:
+                                found.append((output, 0))
+                            elif output_value == complement:
+                                found.append((output, 1))
+        for polarity, wanted in ((0, value), (1, complement)):
+            nets = by_value.get(wanted, [])
+            known = [other for other in nets if other in self.literal[1]][:limit]
+            found.extend((other, polarity) for other in known)
+            found.extend((other, polarity) for other in nets[:limit] if other not in self.literal[1])
+        unique = []
+        for item in found:
+            if item not in unique:
+                unique.append(item)
+        return unique[:3 * limit]
+
+    def sweep(self, substitutions, limit):
+        """Classes for the routed nets in order; a substituted net takes its new net's class."""
+        base, new = self.models
+        by_value = defaultdict(list)
+        for net, value in new.values.items():
+            by_value[value].append(net)
+        # buffers, inverters and ties of the new netlist join the class that they pass on
+        for name in new.order:
+            cell_name, pins = new.netlist.instances[name]
+            for pin in new.library[cell_name].outputs:
+                net = new.netlist.find(pins[pin]) if pin in pins else None
+                if net is not None and net not in self.literal[1]:
+                    literal = self.alias(1, net)
+                    if literal is not None:
+                        self.bind(1, net, *literal)
+        proved = tried = 0
+        for name in base.order:
+            cell_name, pins = base.netlist.instances[name]
+            for pin in base.library[cell_name].outputs:
+                if pin not in pins:
+                    continue
+                net = base.netlist.find(pins[pin])
+                if net in self.literal[0]:
+                    continue
+                if net in substitutions:
+                    target = substitutions[net]
+                    if target not in self.literal[1]:
+                        self.bind(1, target, self.fresh(), 0)
+                    self.bind(0, net, *self.literal[1][target])
+                    self.cuts.add(net)
+                    continue
+                tried += 1
+                literal = self.alias(0, net)
+                if literal is not None:
+                    self.bind(0, net, *literal)
+                    proved += 1
+                    continue
+                for other, polarity in self.candidates(net, by_value, limit):
+                    if self.prove(net, other, polarity):
+                        if other not in self.literal[1]:
+                            self.bind(1, other, self.fresh(), 0)
+                        identity, other_polarity = self.literal[1][other]
+                        self.bind(0, net, identity, other_polarity ^ polarity)
+                        proved += 1
+                        break
+        return proved, tried
+
+    def same(self, base_net, new_net):
+        left = self.literal[0].get(base_net)
+        right = self.literal[1].get(new_net)
+        if left is not None and left == right:
+            return True
+        if self.values[0].get(base_net) != self.new_value(new_net):
+            return False
+        return self.prove(base_net, new_net, 0)
+
+    def new_value(self, net):
+        return self.models[1].values.get(net)
 
 
 class Transplant:
-    """Copies the cones of changed endpoints from the new netlist into the routed one."""
+    """Copies cones of the new netlist into the routed one, down to nets of proved classes."""
 
-    def __init__(self, base, new, trust):
-        self.base = base
-        self.new = new
-        self.trust = trust
-        self.by_value = defaultdict(list)
-        for net, value in base.values.items():
-            if net in base.driver or net in base.netlist.ports:
-                self.by_value[value].append(net)
+    def __init__(self, prover):
+        self.prover = prover
+        self.new = prover.models[1]
         self.cells = {}           # new instance: (cell, {pin: reference})
         self.registers = {}       # new register: (cell, {pin: reference})
-        self.inverters = {}       # base net: inverter name
         self.reference = {}       # new net: reference
-        self.stops = 0
+        self.excluded = set()     # routed nets that the copy must not read
 
-    def trusted(self, value):
-        ones = popcount(value)
-        return self.trust <= ones <= self.new.width - self.trust
+    def routed(self, literal):
+        identity, polarity = literal
+        if identity == CONSTANT:
+            return ('tie', str(polarity))
+        members = self.prover.members[identity][0]
+        same = [net for net, other in members if other == polarity and net not in self.excluded]
+        if same:
+            return ('base', same)
+        opposite = [net for net, other in members if other != polarity and net not in self.excluded]
+        if opposite:
+            return ('inverted', opposite)
+        return None
 
     def net(self, net):
-        """A reference for a net of the new netlist: ('base', [nets]), ('new', net) or ('inverted', [nets])."""
+        """A reference for a net of the new netlist."""
         if net in self.reference:
             return self.reference[net]
         new = self.new
-        value = new.values.get(net)
-        if value is None:
-            raise SystemExit(f'net {net} of the new netlist has no value')
-        matches = self.by_value.get(value)
-        inverted = self.by_value.get(~value & new.mask)
+        literal = self.prover.literal[1].get(net)
+        reference = self.routed(literal) if literal is not None else None
         driver = new.driver.get(net)
-        if matches and (self.trusted(value) or driver is None):
-            reference = ('base', matches)
-        elif driver is not None and driver[0] in new.registers:
+        if reference is not None:
+            pass
+        elif driver is None:
+            raise SystemExit(f'net {net} of the new netlist has no proved net in the routed one')
+        elif driver[0] in new.registers:
             reference = ('new', net)
             self.registers[driver[0]] = new.netlist.instances[driver[0]]
-        elif inverted and self.trusted(value):
-            reference = ('inverted', inverted)
-        elif driver is None:
-            raise SystemExit(f'net {net} of the new netlist is not in the routed one')
+        elif driver[0] not in new.combinational:
+            raise SystemExit(f'net {net} comes from {driver[0]}, which the routed netlist lacks')
         else:
             reference = ('new', net)
             self.reference[net] = reference
@@ -450,36 +729,6 @@ class Transplant:
             self.cells[name] = (cell_name, connections)
         self.reference[net] = reference
         return reference
-
-
-def correspond(model, held, rounds, alone=()):
-    """Puts registers that hold equal values from reset into one class.
-
-    Registers in alone keep a class of their own. Random values rarely enable a
-    control register's write, so registers that only hold would otherwise stay in
-    one class, and a new one would take the value of an old one.
-    """
-    registers = [name for name, (cell, pins) in model.netlist.instances.items()
-                 if model.library[cell].sequential and not model.library[cell].clock_gate and 'D' in pins]
-    classes = {name: (name if name in alone else '') for name in registers}
-    count = 1
-    for _ in range(rounds):
-        model.classes = classes
-        model.simulate(held)
-        groups = {}
-        for name in registers:
-            key = (classes[name], model.values.get(model.endpoints[('register', name)], 0))
-            groups.setdefault(key, name)
-        classes = {name: groups[(classes[name], model.values.get(model.endpoints[('register', name)], 0))]
-                   for name in registers}
-        if len(groups) == count:
-            break
-        count = len(groups)
-    else:
-        raise SystemExit('register classes did not settle')
-    model.classes = classes
-    model.simulate(held)
-    return classes
 
 
 class Edit:
@@ -499,6 +748,7 @@ class Edit:
         for key, net in base.endpoints.items():
             self.endpoint_of[net].append(key)
         self.substitutions = {}   # base net: new net
+        self.confirm = lambda net, target: True
 
     def mismatches(self, values):
         wrong = set()
@@ -633,6 +883,9 @@ class Edit:
                                 after.add(key)
                     if broken or len(after) >= len(wrong):
                         continue
+                    if not self.confirm(net, target):
+                        log(f'refuse {net} by {target}: no value of the new registers makes them equal')
+                        continue
                     self.values.update(overlay)
                     self.substitutions[net] = target
                     log(f'substitute {net} by {target}: {len(wrong)} to {len(after)} endpoints differ')
@@ -652,9 +905,41 @@ def tcl_word(text):
 
 def tcl_reference(reference):
     kind, target = reference
-    if kind == 'new':
-        return f'new {tcl_word(target)}'
+    if kind in ('new', 'tie'):
+        return f'{kind} {tcl_word(target)}'
     return f'{kind} {{{" ".join(tcl_word(net) for net in target[:8])}}}'
+
+
+def downstream(base, outputs, nets):
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, _ in base.loads.get(net, []):
+            stack.extend(outputs.get(name, []))
+    return seen
+
+
+def new_readers(new, registers):
+    """Nets of the new netlist whose cone reads one of the given registers."""
+    stack = []
+    for name in registers:
+        cell_name, pins = new.netlist.instances[name]
+        stack.extend(new.netlist.find(net) for pin, net in pins.items() if pin in new.library[cell_name].outputs)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, _ in new.loads.get(net, []):
+            if name in new.combinational:
+                cell_name, pins = new.netlist.instances[name]
+                stack.extend(new.netlist.find(pins[pin]) for pin in new.library[cell_name].outputs if pin in pins)
+    return seen
 
 
 def main():
@@ -665,9 +950,9 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--hold', nargs='*', default=['scan_en=0'])
     parser.add_argument('--width', type=int, default=8192)
-    parser.add_argument('--trust', type=int, default=8,
-                        help='fewest ones or zeros a value needs before a net is reused on it')
     parser.add_argument('--candidates', type=int, default=6)
+    parser.add_argument('--cone-cells', type=int, default=160,
+                        help='most cells in one cone of a proof')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True, help='Tcl file of edits')
     arguments = parser.parse_args()
@@ -683,16 +968,16 @@ def main():
     seeds = {}
     new = Model(read_verilog(arguments.new, arguments.top), library, arguments.width, seeds)
     base = Model(read_verilog(arguments.base, arguments.top), library, arguments.width, seeds)
-    # Registers that keep their names in both syntheses are matched by name alone.
-    base_registers = {name for name, (cell, _) in base.netlist.instances.items()
-                      if library[cell].sequential and not library[cell].clock_gate}
-    if base_registers <= set(new.netlist.instances):
-        classes = {}
-        new.simulate(held)
-    else:
-        classes = correspond(new, held, 60, alone=set(new.netlist.instances) - set(base.netlist.instances))
-    log(f'register classes: {len(set(classes.values()))} of {len(classes)} registers merged by value')
-    base.classes = classes
+
+    # Both netlists come from one synthesis script, so every routed register has its name
+    # in the new netlist. Registers are never matched by value.
+    def registers(model):
+        return {name for name, (cell, pins) in model.netlist.instances.items()
+                if library[cell].sequential and not library[cell].clock_gate}
+    missing = sorted(registers(base) - registers(new))
+    if missing:
+        raise SystemExit(f'registers of the routed netlist not in the new one: {missing[:5]}')
+    new.simulate(held)
     base.simulate(held)
 
     added = [key for key in new.endpoints if key not in base.endpoints]
@@ -702,35 +987,49 @@ def main():
     if missing:
         raise SystemExit(f'endpoints of the routed netlist not in the new one: {missing[:5]}')
 
+    # SUBSTITUTIONS
+    # Simulation proposes routed nets whose loads move to a new net. One is taken only
+    # where the new net, with the new registers fixed at some value, is the routed net's
+    # function over every value of its registers, ports and macro outputs, so the edit
+    # extends that net and does not swap it for another.
+    new_registers = {key[1] for key in added}
     edit = Edit(base, new)
+    prover = Prover(base, new, edit.values, arguments.cone_cells)
+    edit.confirm = lambda net, target: prover.extends(net, target, new_registers)
     wrong = edit.search(arguments.candidates, log)
-    log(f'endpoints left to copy: {len(wrong)}')
+    log(f'endpoints that differ in simulation after substitution: {len(wrong)}')
 
-    # copies of the new logic, reusing routed nets by their values after substitution
-    transplant = Transplant(base, new, arguments.trust)
-    transplant.by_value = defaultdict(list)
-    for net, value in edit.values.items():
-        if (net in base.driver or net in base.netlist.ports) and net not in edit.substitutions:
-            transplant.by_value[value].append(net)
-    substituted = {}
-    for net, target in edit.substitutions.items():
-        downstream = set()
-        stack = [net]
-        while stack:
-            item = stack.pop()
-            if item in downstream:
-                continue
-            downstream.add(item)
-            for name, _ in base.loads.get(item, []):
-                stack.extend(edit.outputs.get(name, []))
-        saved = transplant.by_value
-        transplant.by_value = defaultdict(list, {value: [n for n in nets if n not in downstream]
-                                                 for value, nets in saved.items()})
-        transplant.reference = {}
-        substituted[net] = transplant.net(target)
-        transplant.by_value = saved
-    transplant.reference = {}
-    targets = [(key, transplant.net(new.endpoints[key])) for key in sorted(wrong)]
+    # PROOF
+    proved, tried = prover.sweep(edit.substitutions, arguments.candidates)
+    log(f'routed nets proved equal to a new net: {proved} of {tried}')
+    prover.wide = True
+    reached = downstream(base, edit.outputs, list(edit.substitutions))
+    reading = new_readers(new, new_registers)
+    targets = []
+    trusted = []
+    for key in sorted(base.endpoints):
+        if prover.same(base.endpoints[key], new.endpoints[key]):
+            continue
+        if key in wrong or new.endpoints[key] in reading and base.endpoints[key] not in reached:
+            targets.append(key)
+        else:
+            trusted.append(key)
+    log(f'endpoints copied from the new netlist: {len(targets)}')
+    log(f'endpoints alike in simulation but not proved, left to the equivalence check: {len(trusted)}')
+    for key in trusted:
+        log(f'not proved {" ".join(key)}' + (' (downstream of a substitution)'
+                                              if base.endpoints[key] in reached else ''))
+    useful = dict(edit.substitutions)
+
+    # COPIES
+    # A substituted net's new function may read no routed net downstream of any
+    # substitution, which keeps the edit free of loops. Endpoint cones may read every
+    # proved net.
+    transplant = Transplant(prover)
+    transplant.excluded = downstream(base, edit.outputs, list(useful))
+    substituted = {net: transplant.net(target) for net, target in sorted(useful.items())}
+    transplant.excluded = set(useful)
+    endpoints = [(key, transplant.net(new.endpoints[key])) for key in targets]
     for key in added:
         transplant.registers[key[1]] = new.netlist.instances[key[1]]
     done = set()
@@ -738,6 +1037,8 @@ def main():
         for name in sorted(set(transplant.registers) - done):
             done.add(name)
             cell_name, pins = new.netlist.instances[name]
+            if name in base.netlist.instances:
+                raise SystemExit(f'new register {name} is already in the routed netlist')
             connections = {}
             for pin, pin_net in pins.items():
                 pin_net = new.netlist.find(pin_net)
@@ -760,7 +1061,6 @@ def main():
         siblings[name] = sorted(same, key=lambda other: (-prefix(other), other))[:8]
 
     with open(arguments.out, 'w') as out:
-        out.write(f'set eco_substitutions_found {len(substituted)}\n')
         out.write('set eco_registers {\n')
         for name, (cell_name, connections) in sorted(transplant.registers.items()):
             pins = ' '.join(f'{pin} {{{tcl_reference(ref) if ref[0] != "clock" else "clock " + tcl_word(ref[1])}}}'
@@ -777,7 +1077,7 @@ def main():
         for net, reference in sorted(substituted.items()):
             out.write(f'  {{{tcl_word(net)} {{{tcl_reference(reference)}}}}}\n')
         out.write('}\nset eco_endpoints {\n')
-        for key, reference in targets:
+        for key, reference in endpoints:
             kind = key[0]
             if kind == 'register':
                 where = f'{tcl_word(key[1])} D'
@@ -790,9 +1090,9 @@ def main():
             out.write(f'  {{{kind} {where} {{{tcl_reference(reference)}}}}}\n')
         out.write('}\n')
 
-    log(f'substitutions {len(substituted)}, endpoints rewired {len(targets)}, '
+    log(f'substitutions {len(substituted)}, endpoints rewired {len(endpoints)}, '
         f'registers added {len(transplant.registers)}, cells added {len(transplant.cells)}')
-    for key, _ in targets:
+    for key, _ in endpoints:
         log(f'rewired {" ".join(key)}')
     for name in sorted(transplant.registers):
         log(f'register {name}')

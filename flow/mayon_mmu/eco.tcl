@@ -108,6 +108,17 @@ proc resolve {reference near} {
   lassign $reference kind target
   switch -- $kind {
     new { return [new_net $target] }
+    tie {
+      set master [expr {$target ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set index [llength $::added]
+      set tie [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_$index]
+      set output [odb::dbNet_create $::block eco_tie_net_$index]
+      [$tie findITerm [expr {$target ? "H" : "L"}]] connect $output
+      dict set ::place_at eco_tie_$index $near
+      lappend ::added $tie
+      lappend ::touched_names [$output getName]
+      return $output
+    }
     base { return [nearest_net $target $near] }
     inverted {
       set source [nearest_net $target $near]
@@ -130,8 +141,8 @@ proc resolve {reference near} {
 }
 
 # ANCHORS
-# Each new cell is placed at the mean of its loads: the pins of the routed net that it
-# replaces, or the anchors of the new cells that read it.
+# Each new cell is placed at the mean of its loads (the pins of the routed net that it
+# replaces, or the anchors of the new cells that read it) and of the routed nets it reads.
 set anchor {}
 proc add_point {name point} {
   dict lappend ::anchor $name $point
@@ -159,6 +170,16 @@ foreach item $eco_substitutions {
     }
   }
 }
+foreach item $eco_endpoints {
+  lassign $item kind inst_name pin reference
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "endpoint $inst_name $pin is not in the database"
+  }
+  if {[lindex $reference 0] eq "new"} {
+    add_point [lindex $reference 1] [location $inst]
+  }
+}
 foreach item $eco_registers {
   lassign $item name master pins
   set sibling [$block findInst [lindex [dict get $eco_clock_siblings $name] 0]]
@@ -183,7 +204,18 @@ while {[llength $waiting]} {
       lappend next $item
       continue
     }
-    set point [mean_point [dict get $anchor $output]]
+    # The cell sits between its loads and the routed nets that it reads, so that no
+    # single new wire spans the whole distance from the sources to the loads.
+    set points [dict get $anchor $output]
+    dict for {pin reference} $pins {
+      if {[lindex $reference 0] in {base inverted}} {
+        set source [$block findNet [lindex $reference 1 0]]
+        if {$source ne "NULL" && [driver_of $source] ne "NULL"} {
+          lappend points [location [driver_of $source]]
+        }
+      }
+    }
+    set point [mean_point $points]
     dict set anchor cell:$name $point
     dict for {pin reference} $pins {
       if {[lindex $reference 0] eq "new" && [lindex $reference 1] ne $output} {
@@ -348,6 +380,32 @@ foreach item $eco_substitutions {
   lappend touched_names [$target getName] $net_name
   remove_dead $net_name
 }
+# ENDPOINTS
+# A register D pin, clock-gate enable or macro input whose whole cone was copied reads
+# the copy. Output ports are not rewired here.
+foreach item $eco_endpoints {
+  lassign $item kind inst_name pin reference
+  if {$kind eq "port"} {
+    error "output port $pin would need a new driver"
+  }
+  set inst [$block findInst $inst_name]
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "endpoint $inst_name has no pin $pin"
+  }
+  set old [$term getNet]
+  set target [resolve $reference [location $inst]]
+  $term disconnect
+  $term connect $target
+  lappend touched_names [$target getName]
+  if {$old ne "NULL"} {
+    set old_name [$old getName]
+    lappend touched_names $old_name
+    remove_dead $old_name
+  }
+}
+note endpoints_rewired [llength $eco_endpoints]
+
 set touched {}
 foreach name [lsort -unique $touched_names] {
   set net [$block findNet $name]
@@ -375,7 +433,53 @@ foreach inst $statuses {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# TIMING REPAIR
+# The new cells come at their synthesis sizes, and some of their nets run far, from the
+# walkers to the arbiter and from the arbiter to the banks. Slew, load and setup are
+# repaired on placement estimates by sizing and buffering only, so that no other logic is
+# rebuilt. Every cell that the repair adds, resizes or moves has its nets routed anew.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning -few_cells
+detailed_placement
+check_placement
+set repaired 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    set resized [expr {$master ne [[$inst getMaster] getName]}]
+    set shifted [expr {$x != $new_x || $y != $new_y}]
+    if {!$resized && !$shifted} {
+      continue
+    }
+    if {$shifted && [lsearch -exact $added $inst] < 0} {
+      incr moved
+    }
+    if {$resized} {
+      incr repaired
+    }
+  } else {
+    lappend added $inst
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
 note cells_added [llength $added]
+note cells_resized $repaired
+note cells_moved $moved
 note cells_removed $removed
 note substitutions [llength $eco_substitutions]
 
