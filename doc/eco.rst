@@ -19,15 +19,22 @@ file                  change
 ``axi_slave.sv``      ``fill_threshold`` register at CTRL[5:4], reset 3, and its read-back
 ``mayon_mmu.sv``      the field from the AXI slave to the lookup unit
 ``lookup_unit.sv``    the field on to the bank arbiter
-``bank_arbiter.sv``   ``fill_first`` compares the pending-walker count with the field, and ``urgent_fill`` takes every
-                      requesting bank while it is set
+``bank_arbiter.sv``   ``fill_first_q`` registers the compare of the pending-walker count with the field, and
+                      ``urgent_fill`` takes every requesting bank while it is set
 ====================  ==================================================================================================
 
 The comparator reads the same registered ``fill_pending`` bits and the same
 walker count as the fill-backlog event, so no new path starts outside the
-arbiter. The fill-backlog counter keeps its fixed threshold of 3. The two new
-flops are on ``clk_axi``, like the other CTRL fields, and reach the arbiter
-through ordinary synchronous paths.
+arbiter. The fill-backlog counter keeps its fixed threshold of 3. The two
+``fill_threshold`` flops are on ``clk_axi``, like the other CTRL fields, and
+reach the arbiter through ordinary synchronous paths.
+
+The plan has two new flops. We add a third, ``fill_first_q`` on ``clk`` with
+the arbiter's synchronous reset, to meet the clock: unregistered, the 16-input
+population count and its compare sat on the path from the walkers'
+``fill_pending`` registers through the S1 grant and missed setup by 368 ps.
+Fill priority therefore follows the pending-walker count one cycle later,
+which changes when fills win a slot but never an answer.
 
 The bench change is ``eco/bench.patch``. Every expected CTRL value after a
 reset carries the threshold's 3, and the ``conflict`` run gains two phases:
@@ -71,74 +78,129 @@ The script works on the routed database and finds every object by name or
 connection, never by place, so it runs again on a rebuilt base.
 
 #. It writes the database's netlist and compares it with the synthesized
-   netlist of the patched RTL (``flow/eco_netlist.py``). Both are simulated on
-   the same random values at the ports, register outputs and macro outputs,
-   and the endpoints whose values differ are the changed logic. Vectors come in
-   slices of one bias each, so that wide compares and rare enables toggle too.
-   Registers are matched by name when both syntheses kept them all. Otherwise
-   registers that hold equal values from reset share a value, and a register
-   that only the patched netlist has keeps a value of its own.
-#. Routed nets whose loads must see a new function are found one at a time.
-   A routed net is taken when moving its loads to the new function makes
-   endpoints agree and breaks none. The new functions are copied from the
-   patched netlist down to nets that the database already holds, and the new
-   registers with their cones. Everything downstream of a replaced net is kept.
+   netlist of the patched RTL (``flow/eco_netlist.py``). Both come from the
+   same synthesis script, so registers, ports and macro pins are matched by
+   name, and the script stops if a routed register is missing from the new
+   netlist. Both netlists are simulated on the same random values at those
+   leaves, in slices of one bias each so that wide compares and rare enables
+   toggle too.
+#. Simulation proposes routed nets whose loads should move to a net of the new
+   netlist. A proposal is taken only if the new net, with the new registers in
+   its support fixed at some value, has exactly the routed net's function over
+   every value of its registers, ports and macro outputs (an exhaustive check
+   on at most 20 leaves). The new net then extends the routed one and cannot
+   stand in for an unrelated net. On this ECO that keeps the four
+   ``urgent_fill`` nets and refuses the 18 read-back nets that simulation also
+   offered.
+#. Routed nets are paired with new nets of the same value, and a pair counts
+   only once the two cones, cut at nets already paired, agree on every value of
+   the cut (at most 20 cut nets). Buffers, inverters and ties join the class of
+   the net they pass on.
+#. An endpoint that still differs, or that reads a new register and is
+   neither paired nor downstream of a taken substitution, gets the whole cone of
+   the new netlist, copied down to paired nets, registers, ports and macro
+   outputs. The new registers are copied with their cones too.
 #. The new registers are scan flops on the clock leaf, scan enable and chain
-   position of a register that shares their clock in the patched netlist. Each
-   is stitched in ahead of that register, so the chain keeps its polarity.
+   position of a register of the same clock and the closest name (the
+   ``fill_threshold`` bits beside ``u_axi.flush_toggle``, ``fill_first_q``
+   beside the arbiter's registers). Each is stitched in ahead of that
+   register.
 #. Cells left driving nothing are removed, back to registers, macros and
-   ports. The new cells start at the mean of their loads and are legalised with
-   every other cell locked. The touched nets lose their wires, the global
-   router updates their guides in one incremental session, and the detailed
-   router finishes them.
+   ports. Each new cell starts at the mean of its loads and of the routed nets
+   it reads, and is legalised with every other cell locked.
+#. Slew, load and setup are repaired on placement estimates by sizing and
+   buffering only, on the failing paths alone. Every net of a new, resized or
+   moved cell loses its wires, the global router updates the guides in one
+   incremental session, and the detailed router finishes them.
 #. Fill goes back in, timing is reported on extracted wires, and
    ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` are written.
 
-Simulation only chooses the edits. The equivalence checker then proves the
-ECO'd netlist equal to the patched RTL, and a wrong choice fails there.
+Simulation and the local proofs only choose the edits. The equivalence checker
+then proves the ECO'd netlist equal to the patched RTL.
 
 Results
 =======
 
-Figures come from the ECO script on the routed base database of the flow at
-revision 046b9ba (the database before the 5:1 outline), with the patched
-synthesis of 77,778 cells.
+Figures come from ``make eco-layout`` on the routed base database of the flow
+at commit 6753565, with the patched RTL of this page (``fill_first_q``
+registered), and from the runs named in the table.
 
-================================  ==========================================
-figure                            value
-================================  ==========================================
-bench, patched RTL                15 of 15 items pass
-fill priority, conflict run       116 cycles at threshold 1, 156 at 3
-endpoints that differ             311
-routed nets whose loads move      6
-cells added                       52 (2 of them scan flops)
-cells removed                     9
-nets rerouted                     118
-router violations                 682 (base 695)
-violations not at a base one      11, more than 2 um from any base violation
-setup at SS after the ECO         WNS -368 ps, TNS -101.8 ns (base +35.6 ps)
-hold after the ECO                worst +3.4 ps
-equivalence                       not decided (see below)
-================================  ==========================================
+====================================  ==============================================================
+figure                                value
+====================================  ==============================================================
+bench, ``make eco-bench``             design 14 of 14 items, bench 15 of 15 items pass
+fill priority, ``conflict`` run       112 cycles at threshold 1, 152 at 3
+endpoints that differ in simulation   241 before substitution, 2 after
+substitutions                         4 taken (``urgent_fill`` of each bank), 18 refused
+routed nets paired by proof           50,881 of 88,899
+endpoints copied from the new cones   2 (``u_axi.rdata_q[4]``, ``rdata_q[5]``)
+cells added                           105 (3 scan flops, 56 copied, 46 repair buffers)
+cells resized, moved, removed         17, 17, 21
+nets rerouted                         268
+router violations                     0
+setup at SS after the ECO             WNS -107.6 ps, TNS -107.6 ps, one endpoint
+hold after the ECO                    worst +10.7 ps
+``make equivalence-eco``              EQUIVALENT
+====================================  ==============================================================
+
+The sign-off items on the same database ran as ``signoff run
+signoff/mayon_mmu_b.toml -j 4 --only frozen,equiv,structure,slack --out
+build/signoff/b_part``:
+
+====================  ======================================================================
+item                  result
+====================  ======================================================================
+structure             PASS, 7 of 7
+equiv                 PASS, 6 of 6 (scan_en held at 0)
+frozen                FAIL, 4 of 5: clock_tree lists the three added flops; PASS, 6 of 6, in
+                      ``--only frozen --out build/signoff/b_frozen`` once they are excepted
+frozen figures        105 cells added, 21 removed, 16 resized, 17 moved, 330 nets rerouted
+slack                 FAIL, 35 of 36: setup func SS -71.4 ps at ``fill_first_q``, 1 of 40,097
+                      endpoints
+setup, worst          func SS -71.4 ps, TT +224.9 ps, FF +287.9 ps, shift SS +6,260 ps
+hold, worst           func SS +25.3 ps, TT +21.4 ps, FF +8.8 ps, shift FF +8.6 ps
+====================  ======================================================================
+
+Paths that touch the TLB and prefetch-buffer macros are estimates, because
+their timing views are typical only.
+
+The only setup miss is ``u_lookup.u_arbiter.fill_first_q`` itself. Its D cone
+is the population count copied from the new netlist, whose full adders sit
+between walkers spread over the die, and they drive long wires at 276 ps to
+298 ps of slew:
+
+::
+
+    eco_091722/CON (FAx1_ASAP7_75t_L)           131.45  840.96 ^
+    eco_101325/CON (FAx1_ASAP7_75t_L)           129.04 1154.55 ^
+    eco_112109/Y (OA33x2_ASAP7_75t_L)            85.17 1373.58 v
+    u_lookup.u_arbiter.fill_first_q$_DFF_P_/D            1389.20 v
+    slack (VIOLATED)                                     -107.62
+
+The grant paths from the ``urgent_fill`` nets meet with at least 17 ps.
 
 Not run or not met
 ==================
 
-- Equivalence is not proved. On the two earlier layouts of this round the
-  checker found the ECO'd netlist different from the patched RTL, first at
-  ``axi_rdata[5]`` (a new register took the D net of ``prefetch_enable``,
-  because held control registers shared one class) and then at
-  ``axi_rdata[4]`` (the CTRL read-back, with registers in classes of their
-  own). The edit search accepts a routed-net substitution that is wrong only
-  in states that random simulation rarely reaches. The check of the last
-  layout, with registers matched by name, had not ended after 10 minutes.
-- Setup fails by 368 ps. ``fill_first`` adds the 16-input population count
-  and its compare to the path from the walkers' ``fill_pending`` registers
-  through the S1 grant to the bank request clock gates. The count must be
-  registered ahead of the arbiter (one more flop, ``fill_first`` one cycle
-  later), and the bench and the specification brought to that.
-- Eleven router violations lie away from every violation of the base, in a
-  group near (324, 85) um around new cells on M2 to M6, and two single cut
-  spacing faults on V6 near x = 162 and 168 um.
-- The sign-off items frozen, equiv, structure, design and bench have not been
-  run on this layout, because the netlist is not yet equivalent.
+- Setup fails at one endpoint, ``u_lookup.u_arbiter.fill_first_q``: WNS
+  -107.6 ps at SS in the ECO script's report, and -71.4 ps in the sign-off
+  timing of the same database (``signoff run ... --only
+  frozen,equiv,structure,slack``, func mode at SS). Every other path meets, the
+  next worst with +36.2 ps. The repair of the ECO, with sizing and buffering
+  alone or with every move, leaves the miss unchanged. The count must reach
+  the flop in fewer levels: a tree of saturating 2-bit sums (the compare only
+  needs counts of 0 to 3) in place of the synthesized adder chain, or the ECO
+  taking the routed ``fill_backlog`` logic for a count of 3 or more, are the
+  next steps. Neither has been tried.
+- The clock-tree item of ``frozen`` lists the three added flops as changes,
+  because the plan freezes the tree and the ECO adds sinks to it. The sign-off
+  configuration names them under ``except`` with the reason, and frozen then
+  passes.
+- The local proofs pair 50,881 of 88,899 routed nets. Placement and repair
+  rebuilt the base's logic after synthesis, so 7,977 endpoints (347 of them
+  downstream of the ``urgent_fill`` substitutions) are alike in simulation but
+  not proved by the script. They are left unchanged, and only the equivalence
+  checker proves them.
+- The sign-off items design and bench ran on the patched RTL, not on a
+  simulation of the ECO'd netlist. The items not listed here were not run on
+  this layout.

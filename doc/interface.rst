@@ -464,8 +464,9 @@ at least ``fill_threshold`` walkers hold lines with fills pending, a bank that
 has a fill waiting writes it in the next cycle, and no lookup is granted to
 that bank in that cycle. Lookups to the other banks go on. A threshold of 0
 means fills always have priority. The count is that of the fill-backlog
-counter, taken in the same cycle as the grant, and the counter itself still
-counts cycles with at least 3 such walkers whatever the threshold.
+counter, and the counter itself still counts cycles with at least 3 such
+walkers whatever the threshold. The comparison is registered to meet the
+clock, so fill priority follows the count one cycle later.
 
 The field changes only when each lookup is answered, never the answer, so
 every response, fill and counter rule above holds at every threshold.

@@ -11,6 +11,11 @@ gds = "build/mayon_mmu_b/final.gds"
 [frozen]
 start = "build/mayon_mmu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# The ECO adds these three flops as sinks of existing leaves, so no clock buffer or gate
+# changes, and only the leaf nets that take them are routed again. fill_first_q is the
+# registered fill-priority compare, added to meet the clock.
+except = ["u_axi.fill_threshold[0]$_DFFE_PP_", "u_axi.fill_threshold[1]$_DFFE_PP_", "u_lookup.u_arbiter.fill_first_q$_DFF_P_"]
+reason = "the stepping B ECO adds the two fill_threshold flops on a clk_axi leaf and fill_first_q on a clk leaf of the bank arbiter"
 
 [[macro]]
 name = "fakeram7_64x256"
