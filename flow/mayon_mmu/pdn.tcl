@@ -139,6 +139,54 @@ foreach net_name {VDD VSS} {
 }
 puts "M7 straps added over the register files: $added_m7"
 
+# Even so the current of a macro ran along one or two straps for up to 10 um from the feed,
+# and the drop stood at 3.5%. The straps over these macros are widened to 1.36 um, where no
+# strap of the other net comes closer than the spacing.
+set wide_m7 [expr {round(1.36 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set own [straps $net $m7]
+  set low [tcl::mathfunc::min {*}[lmap strap $own {lindex $strap 2}]]
+  set high [tcl::mathfunc::max {*}[lmap strap $own {lindex $strap 3}]]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] getDX] >= 2 * $m7_pitch} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach old_wire [$net getSWires] {
+      foreach strap [$old_wire getWires] {
+        if {[$strap isVia] || [$strap getTechLayer] ne $m7 || [$strap getDX] >= $wide_m7
+            || [$strap yMin] != $low || [$strap yMax] != $high} {
+          continue
+        }
+        set middle [expr {([$strap xMin] + [$strap xMax]) / 2}]
+        if {$middle < [$box xMin] - $halo_dbu || $middle > [$box xMax] + $halo_dbu} {
+          continue
+        }
+        set left [expr {$middle - $wide_m7 / 2}]
+        set right [expr {$left + $wide_m7}]
+        set clear 1
+        foreach shape $m7_shapes {
+          lassign $shape other other_left other_right
+          if {$other ne $net_name && $other_left < $right + $m7_spacing
+              && $other_right > $left - $m7_spacing} {
+            set clear 0
+          }
+        }
+        if {!$clear} {
+          continue
+        }
+        odb::dbSBox_destroy $strap
+        odb::dbSBox_create $wire $m7 $left $low $right $high STRIPE
+        incr widened
+      }
+    }
+  }
+}
+puts "M7 straps widened over the register files: $widened"
+
 # The bars under the M7 straps come twice a pitch, the side bars below between them.
 set bar_step [expr {$bar_pitch / 2}]
 set bar_count 0
