@@ -140,10 +140,11 @@ foreach net_name {VDD VSS} {
 puts "M7 straps added over the register files: $added_m7"
 
 # Even so the current of a macro ran along one or two straps for up to 10 um from the feed,
-# and the drop stood at 3.5%. The straps over these macros are widened to 1.36 um, where no
-# strap of the other net comes closer than the spacing.
-set wide_m7 [expr {round(1.36 * $dbu)}]
-set widened 0
+# and the drop stood at 3.5%. M7 may be at most 0.64 um wide, so each strap over and beside
+# these macros gets a second strap of its net 0.8 um east of it, where no strap of the other
+# net comes closer than the spacing. The bars below join the two.
+set pair_offset [expr {round(0.8 * $dbu)}]
+set companions {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set own [straps $net $m7]
@@ -151,41 +152,36 @@ foreach net_name {VDD VSS} {
   set high [tcl::mathfunc::max {*}[lmap strap $own {lindex $strap 3}]]
   set wire [odb::dbSWire_create $net ROUTED]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getBBox] getDX] >= 2 * $m7_pitch} {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box getDX] >= 2 * $m7_pitch} {
       continue
     }
-    set box [$inst getBBox]
-    foreach old_wire [$net getSWires] {
-      foreach strap [$old_wire getWires] {
-        if {[$strap isVia] || [$strap getTechLayer] ne $m7 || [$strap getDX] >= $wide_m7
-            || [$strap yMin] != $low || [$strap yMax] != $high} {
-          continue
-        }
-        set middle [expr {([$strap xMin] + [$strap xMax]) / 2}]
-        if {$middle < [$box xMin] - $halo_dbu || $middle > [$box xMax] + $halo_dbu} {
-          continue
-        }
-        set left [expr {$middle - $wide_m7 / 2}]
-        set right [expr {$left + $wide_m7}]
-        set clear 1
-        foreach shape $m7_shapes {
-          lassign $shape other other_left other_right
-          if {$other ne $net_name && $other_left < $right + $m7_spacing
-              && $other_right > $left - $m7_spacing} {
-            set clear 0
-          }
-        }
-        if {!$clear} {
-          continue
-        }
-        odb::dbSBox_destroy $strap
-        odb::dbSBox_create $wire $m7 $left $low $right $high STRIPE
-        incr widened
+    foreach strap $own {
+      lassign $strap strap_left strap_right strap_low strap_high
+      set middle [expr {($strap_left + $strap_right) / 2}]
+      if {$strap_low != $low || $strap_high != $high || [dict exists $companions $net_name,$strap_left]
+          || $middle < [$box xMin] - $halo_dbu || $middle > [$box xMax] + $halo_dbu} {
+        continue
       }
+      set left [expr {$strap_left + $pair_offset}]
+      set right [expr {$strap_right + $pair_offset}]
+      set clear 1
+      foreach shape $m7_shapes {
+        lassign $shape other other_left other_right
+        if {$other_left < $right + $m7_spacing && $other_right > $left - $m7_spacing} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      odb::dbSBox_create $wire $m7 $left $low $right $high STRIPE
+      lappend m7_shapes [list $net_name $left $right $low $high]
+      dict set companions $net_name,$strap_left [list $left $right]
     }
   }
 }
-puts "M7 straps widened over the register files: $widened"
+puts "M7 straps paired over the register files: [dict size $companions]"
 
 # The bars under the M7 straps come twice a pitch, the side bars below between them.
 set bar_step [expr {$bar_pitch / 2}]
@@ -227,9 +223,15 @@ foreach net_name {VDD VSS} {
           continue
         }
         set placed($left,$y) 1
-        odb::dbSBox_create $wire $m6 $left $y $right [expr {$y + $bar_height}] STRIPE
+        set vias [list $v5 $m5_x $v6 $m7_x]
+        set bar_right $right
+        if {[dict exists $companions $net_name,$left]} {
+          lassign [dict get $companions $net_name,$left] pair_left bar_right
+          lappend vias $v6 [expr {($pair_left + $bar_right) / 2}]
+        }
+        odb::dbSBox_create $wire $m6 $left $y $bar_right [expr {$y + $bar_height}] STRIPE
         set middle [expr {$y + $bar_height / 2}]
-        foreach {via x} [list $v5 $m5_x $v6 $m7_x] {
+        foreach {via x} $vias {
           set origin [$via getViaXY]
           set dx [expr {[lindex $origin 0] - ([$via xMin] + [$via xMax]) / 2}]
           set dy [expr {[lindex $origin 1] - ([$via yMin] + [$via yMax]) / 2}]
