@@ -141,9 +141,12 @@ puts "M7 straps added over the register files: $added_m7"
 
 # Even so the current of a macro ran along one or two straps for up to 10 um from the feed,
 # and the drop stood at 3.5%. M7 may be at most 0.64 um wide, so each strap over and beside
-# these macros gets a second strap of its net 0.8 um east of it, where no strap of the other
+# these macros gets a second strap of its net 0.8 um to one side, where no strap of the other
 # net comes closer than the spacing. The bars below join the two.
 set pair_offset [expr {round(0.8 * $dbu)}]
+# With the second strap's vias over a macro's pin edge, the router left 32 violations at
+# the pins (clone-5), so the pair goes to the side away from the edge.
+set pin_zone [expr {round(1.2 * $dbu)}]
 set companions {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -163,16 +166,28 @@ foreach net_name {VDD VSS} {
           || $middle < [$box xMin] - $halo_dbu || $middle > [$box xMax] + $halo_dbu} {
         continue
       }
-      set left [expr {$strap_left + $pair_offset}]
-      set right [expr {$strap_right + $pair_offset}]
-      set clear 1
-      foreach shape $m7_shapes {
-        lassign $shape other other_left other_right
-        if {$other_left < $right + $m7_spacing && $other_right > $left - $m7_spacing} {
-          set clear 0
+      set found 0
+      foreach offset [list $pair_offset [expr {-$pair_offset}]] {
+        set left [expr {$strap_left + $offset}]
+        set right [expr {$strap_right + $offset}]
+        set clear 1
+        foreach shape $m7_shapes {
+          lassign $shape other other_left other_right
+          if {$other_left < $right + $m7_spacing && $other_right > $left - $m7_spacing} {
+            set clear 0
+          }
+        }
+        foreach edge [list [$box xMin] [$box xMax]] {
+          if {$left < $edge + $pin_zone && $right > $edge - $pin_zone} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set found 1
+          break
         }
       }
-      if {!$clear} {
+      if {!$found} {
         continue
       }
       odb::dbSBox_create $wire $m7 $left $low $right $high STRIPE
@@ -226,10 +241,13 @@ foreach net_name {VDD VSS} {
         set vias [list $v5 $m5_x $v6 $m7_x]
         set bar_right $right
         if {[dict exists $companions $net_name,$left]} {
-          lassign [dict get $companions $net_name,$left] pair_left bar_right
-          lappend vias $v6 [expr {($pair_left + $bar_right) / 2}]
+          lassign [dict get $companions $net_name,$left] pair_left pair_right
+          lappend vias $v6 [expr {($pair_left + $pair_right) / 2}]
+          set bar_right [expr {max($right, $pair_right)}]
         }
-        odb::dbSBox_create $wire $m6 $left $y $bar_right [expr {$y + $bar_height}] STRIPE
+        set bar_left [expr {[dict exists $companions $net_name,$left]
+          ? min($left, $pair_left) : $left}]
+        odb::dbSBox_create $wire $m6 $bar_left $y $bar_right [expr {$y + $bar_height}] STRIPE
         set middle [expr {$y + $bar_height / 2}]
         foreach {via x} $vias {
           set origin [$via getViaXY]
