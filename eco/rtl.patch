@@ -85,12 +85,38 @@
    logic ev_backlog_q;
  
    always_comb begin
-@@ -166,12 +173,15 @@
-   end
+@@ -167,11 +174,41 @@
  
    assign fill_backlog = pending_walkers >= 5'(BACKLOG_THRESHOLD);
-+  assign fill_first = pending_walkers >= {3'd0, fill_threshold};
  
++  // FILL PRIORITY COUNT
++  // The threshold is at most 3, so the walkers are counted in a balanced tree
++  // of at-least flags (bit k set for k or more pending, up to 3). Each level
++  // merges pairs, which keeps the compare four levels deep for 16 walkers
++  // instead of an adder chain across the die.
++  logic [3:0] pending_at_least [NUM_WALKERS];
++  logic [3:0] left_count;
++  logic [3:0] right_count;
++
++  always_comb begin
++    left_count = '0;
++    right_count = '0;
++    for (int w = 0; w < NUM_WALKERS; w++) begin
++      pending_at_least[w] = {2'b00, fill_pending[w], 1'b1};
++    end
++    for (int stride = 1; stride < NUM_WALKERS; stride = 2 * stride) begin
++      for (int w = 0; w + stride < NUM_WALKERS; w = w + 2 * stride) begin
++        left_count = pending_at_least[w];
++        right_count = pending_at_least[w + stride];
++        pending_at_least[w][1] = left_count[1] | right_count[1];
++        pending_at_least[w][2] = left_count[2] | right_count[2] | (left_count[1] & right_count[1]);
++        pending_at_least[w][3] = left_count[3] | right_count[3] | (left_count[2] & right_count[1]) | (left_count[1] & right_count[2]);
++      end
++    end
++  end
++
++  assign fill_first = pending_at_least[0][fill_threshold];
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        ev_backlog_q <= 1'b0;
