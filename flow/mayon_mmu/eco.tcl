@@ -141,8 +141,9 @@ proc resolve {reference near} {
 }
 
 # ANCHORS
-# Each new cell is placed at the mean of its loads (the pins of the routed net that it
-# replaces, or the anchors of the new cells that read it) and of the routed nets it reads.
+# A first anchor of each new cell is the mean of its loads (the pins of the routed net
+# that it replaces, or the anchors of the new cells that read it) and of the routed nets
+# it reads.
 set anchor {}
 proc add_point {name point} {
   dict lappend ::anchor $name $point
@@ -189,24 +190,30 @@ foreach item $eco_registers {
     }
   }
 }
+set load_points $anchor
 set waiting $eco_cells
 while {[llength $waiting]} {
   set next {}
   foreach item $waiting {
     lassign $item name master pins
-    set output {}
+    set outputs {}
     dict for {pin reference} $pins {
       if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
-        set output [lindex $reference 1]
+        lappend outputs [lindex $reference 1]
       }
     }
-    if {![dict exists $anchor $output]} {
+    set points {}
+    foreach output $outputs {
+      if {[dict exists $anchor $output]} {
+        lappend points {*}[dict get $anchor $output]
+      }
+    }
+    if {![llength $points]} {
       lappend next $item
       continue
     }
     # The cell sits between its loads and the routed nets that it reads, so that no
     # single new wire spans the whole distance from the sources to the loads.
-    set points [dict get $anchor $output]
     dict for {pin reference} $pins {
       if {[lindex $reference 0] in {base inverted}} {
         set source [$block findNet [lindex $reference 1 0]]
@@ -218,7 +225,7 @@ while {[llength $waiting]} {
     set point [mean_point $points]
     dict set anchor cell:$name $point
     dict for {pin reference} $pins {
-      if {[lindex $reference 0] eq "new" && [lindex $reference 1] ne $output} {
+      if {[lindex $reference 0] eq "new" && [lindex $reference 1] ni $outputs} {
         add_point [lindex $reference 1] $point
       }
     }
@@ -227,6 +234,84 @@ while {[llength $waiting]} {
     error "new cells without loads: [lmap item $next {lindex $item 0}]"
   }
   set waiting $next
+}
+
+# CENTROIDS
+# Anchors taken from the loads back leave a cell deep in a copied tree far from the
+# registers that it reads, and one wire then spans the die. Each new cell is moved to
+# the median of every pin it connects to, routed pins fixed and new cells as they stand,
+# until the tree settles between its sources and its load. The median keeps a cell by
+# most of its pins: with the mean, the one far threshold input in the AXI slave pulled
+# the last stages of the count 130 um away from the walkers and the arbiter.
+proc median_point {points} {
+  set middle [expr {([llength $points] - 1) / 2.0}]
+  set result {}
+  foreach axis {0 1} {
+    set values [lsort -integer [lmap point $points {lindex $point $axis}]]
+    lappend result [expr {([lindex $values [expr {int(floor($middle))}]]
+                           + [lindex $values [expr {int(ceil($middle))}]]) / 2}]
+  }
+  return $result
+}
+set cell_sources {}
+set cell_outputs {}
+set cell_inputs {}
+set cell_driving {}
+set cell_reading {}
+foreach item $eco_cells {
+  lassign $item name master pins
+  dict set cell_sources $name {}
+  dict set cell_outputs $name {}
+  dict set cell_inputs $name {}
+  dict for {pin reference} $pins {
+    lassign $reference kind target
+    if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict lappend cell_outputs $name $target
+      dict set cell_driving $target $name
+    } elseif {$kind eq "new"} {
+      dict lappend cell_inputs $name $target
+      dict lappend cell_reading $target $name
+    } elseif {$kind in {base inverted}} {
+      set source [$block findNet [lindex $target 0]]
+      if {$source ne "NULL" && [driver_of $source] ne "NULL"} {
+        dict lappend cell_sources $name [location [driver_of $source]]
+      }
+    }
+  }
+}
+set register_outputs {}
+foreach item $eco_registers {
+  lassign $item name master pins
+  set sibling [$block findInst [lindex [dict get $eco_clock_siblings $name] 0]]
+  if {$sibling ne "NULL" && [dict exists $pins QN] && [lindex [dict get $pins QN] 0] eq "new"} {
+    dict set register_outputs [lindex [dict get $pins QN] 1] [location $sibling]
+  }
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach item $eco_cells {
+    set name [lindex $item 0]
+    set points [dict get $cell_sources $name]
+    foreach net [dict get $cell_outputs $name] {
+      if {[dict exists $load_points $net]} {
+        lappend points {*}[dict get $load_points $net]
+      }
+      if {[dict exists $cell_reading $net]} {
+        foreach other [dict get $cell_reading $net] {
+          lappend points [dict get $anchor cell:$other]
+        }
+      }
+    }
+    foreach net [dict get $cell_inputs $name] {
+      if {[dict exists $cell_driving $net]} {
+        lappend points [dict get $anchor cell:[dict get $cell_driving $net]]
+      } elseif {[dict exists $register_outputs $net]} {
+        lappend points [dict get $register_outputs $net]
+      }
+    }
+    if {[llength $points]} {
+      dict set anchor cell:$name [median_point $points]
+    }
+  }
 }
 
 # NEW REGISTERS
@@ -433,10 +518,17 @@ foreach inst $statuses {
   $inst setPlacementStatus PLACED
 }
 check_placement
+set farthest 0
+foreach inst $added {
+  lassign [dict get $place_at [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  set farthest [expr {max($farthest, abs($new_x - $x) + abs($new_y - $y))}]
+}
+note legalised_farthest_um [format %.1f [expr {double($farthest) / $dbu}]]
 
 # TIMING REPAIR
 # The new cells come at their synthesis sizes, and some of their nets run far, from the
-# walkers to the arbiter and from the arbiter to the banks. Slew, load and setup are
+# arbiter to the banks and from the arbiter to the AXI slave. Slew, load and setup are
 # repaired on placement estimates by sizing and buffering only, so that no other logic is
 # rebuilt. Every cell that the repair adds, resizes or moves has its nets routed anew.
 set before {}
@@ -444,6 +536,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 estimate_parasitics -placement
+
+# The nets that the new cells drive are repaired alone first, with a margin on slew and
+# load, because placement estimates missed slews of 280 ps on them. Every other net is
+# held: buffering the routed nets that the new cells read slowed the grant paths.
+set repair_nets {}
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isOutputSignal] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set repair_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $repair_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin 40 -cap_margin 20
+foreach net $held {
+  $net setDoNotTouch 0
+}
+note nets_repaired_first [dict size $repair_nets]
+
 repair_design
 repair_timing -setup -setup_margin 10 -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning -few_cells
 detailed_placement
