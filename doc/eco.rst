@@ -19,15 +19,19 @@ file                  change
 ``axi_slave.sv``      ``fill_threshold`` register at CTRL[5:4], reset 3, and its read-back
 ``mayon_mmu.sv``      the field from the AXI slave to the lookup unit
 ``lookup_unit.sv``    the field on to the bank arbiter
-``bank_arbiter.sv``   ``fill_first_q`` registers the compare of the pending-walker count with the field, and
-                      ``urgent_fill`` takes every requesting bank while it is set
+``bank_arbiter.sv``   ``fill_first_q`` registers whether at least ``fill_threshold`` walkers have fills pending,
+                      and ``urgent_fill`` takes every requesting bank while it is set
 ====================  ==================================================================================================
 
-The comparator reads the same registered ``fill_pending`` bits and the same
-walker count as the fill-backlog event, so no new path starts outside the
-arbiter. The fill-backlog counter keeps its fixed threshold of 3. The two
-``fill_threshold`` flops are on ``clk_axi``, like the other CTRL fields, and
-reach the arbiter through ordinary synchronous paths.
+The compare reads the same registered ``fill_pending`` bits as the
+fill-backlog event, so no new path starts outside the arbiter. Because the
+threshold is at most 3, it does not need the full count. A balanced tree
+merges the walkers in pairs into three flags (at least one, two and three
+pending), and the field selects one of them. This keeps the cone four merge
+levels deep for 16 walkers, where a copy of the 5-bit count was a chain of
+full adders. The fill-backlog event keeps its own count and its fixed
+threshold of 3. The two ``fill_threshold`` flops are on ``clk_axi``, like the
+other CTRL fields, and reach the arbiter through ordinary synchronous paths.
 
 The plan has two new flops. We add a third, ``fill_first_q`` on ``clk`` with
 the arbiter's synchronous reset, to meet the clock: unregistered, the 16-input
@@ -107,11 +111,16 @@ connection, never by place, so it runs again on a rebuilt base.
    register.
 #. Cells left driving nothing are removed, back to registers, macros and
    ports. Each new cell starts at the mean of its loads and of the routed nets
-   it reads, and is legalised with every other cell locked.
-#. Slew, load and setup are repaired on placement estimates by sizing and
-   buffering only, on the failing paths alone. Every net of a new, resized or
-   moved cell loses its wires, the global router updates the guides in one
-   incremental session, and the detailed router finishes them.
+   it reads. Fifty rounds then move every new cell to the median of all the
+   pins it connects to, routed pins fixed, so a copied tree settles between
+   its sources and its load. It is legalised with every other cell locked.
+#. The nets that new cells drive are repaired first and alone, for slew and
+   load with margins of 40% and 20%, while every other net is marked
+   don't-touch. Then slew, load and setup are repaired on placement
+   estimates by sizing and buffering only, on the failing paths alone. Every
+   net of a new, resized or moved cell loses its wires, the global router
+   updates the guides in one incremental session, and the detailed router
+   finishes them.
 #. Fill goes back in, timing is reported on extracted wires, and
    ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` are written.
 
@@ -121,9 +130,9 @@ then proves the ECO'd netlist equal to the patched RTL.
 Results
 =======
 
-Figures come from ``make eco-layout`` on the routed base database of the flow
-at commit 6753565, with the patched RTL of this page (``fill_first_q``
-registered), and from the runs named in the table.
+Figures come from ``make eco-layout`` on the routed base database of the
+clone-4 run (commit 61d48c3), with the patched RTL of this page (the
+at-least tree into ``fill_first_q``), and from the runs named in the table.
 
 ====================================  ==============================================================
 figure                                value
@@ -132,75 +141,96 @@ bench, ``make eco-bench``             design 14 of 14 items, bench 15 of 15 item
 fill priority, ``conflict`` run       112 cycles at threshold 1, 152 at 3
 endpoints that differ in simulation   241 before substitution, 2 after
 substitutions                         4 taken (``urgent_fill`` of each bank), 18 refused
-routed nets paired by proof           50,881 of 88,899
+routed nets paired by proof           50,052 of 87,932
 endpoints copied from the new cones   2 (``u_axi.rdata_q[4]``, ``rdata_q[5]``)
-cells added                           105 (3 scan flops, 56 copied, 46 repair buffers)
-cells resized, moved, removed         17, 17, 21
-nets rerouted                         268
+cells added                           104 (3 scan flops, 76 copied, 25 repair buffers)
+cells resized, moved, removed         33, 11, 24
+farthest legalisation move            72.7 um (a read-back inverter in the AXI slave)
+nets rerouted                         255
 router violations                     0
-setup at SS after the ECO             WNS -107.6 ps, TNS -107.6 ps, one endpoint
-hold after the ECO                    worst +10.7 ps
+setup at SS after the ECO             WNS +23.0 ps, TNS 0
+hold after the ECO                    worst +9.6 ps
 ``make equivalence-eco``              EQUIVALENT
 ====================================  ==============================================================
 
 The sign-off items on the same database ran as ``signoff run
-signoff/mayon_mmu_b.toml -j 4 --only frozen,equiv,structure,slack --out
-build/signoff/b_part``:
+signoff/mayon_mmu_b.toml -j 4 --only
+frozen,equiv,structure,slack,electrical,clocks --out build/signoff/b_part``
+and ``--only lvs,antenna --out build/signoff/b_part2``:
 
 ====================  ======================================================================
 item                  result
 ====================  ======================================================================
 structure             PASS, 7 of 7
 equiv                 PASS, 6 of 6 (scan_en held at 0)
-frozen                FAIL, 4 of 5: clock_tree lists the three added flops; PASS, 6 of 6, in
-                      ``--only frozen --out build/signoff/b_frozen`` once they are excepted
-frozen figures        105 cells added, 21 removed, 16 resized, 17 moved, 330 nets rerouted
-slack                 FAIL, 35 of 36: setup func SS -71.4 ps at ``fill_first_q``, 1 of 40,097
-                      endpoints
-setup, worst          func SS -71.4 ps, TT +224.9 ps, FF +287.9 ps, shift SS +6,260 ps
-hold, worst           func SS +25.3 ps, TT +21.4 ps, FF +8.8 ps, shift FF +8.6 ps
+frozen                PASS, 6 of 6, with the three added flops under ``except``
+frozen figures        104 cells added, 24 removed, 27 resized, 11 moved, 390 nets rerouted
+slack                 PASS, 36 of 36
+electrical            PASS, 13 of 13, worst slew 281.9 ps at a hold buffer of the base
+clocks                PASS, 13 of 13, skew 76.8 ps, latency 417.1 ps at func SS
+lvs                   PASS, 7 of 7 (metal traced to the cells' pins, macros as LEF pins)
+antenna               not applicable, the kit has no antenna rules
+setup, worst          func SS +29.1 ps, TT +218.2 ps, FF +281.7 ps, shift SS +6,221 ps
+hold, worst           func SS +31.0 ps, TT +22.1 ps, FF +11.4 ps, shift FF +11.4 ps
 ====================  ======================================================================
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.
 
-The only setup miss is ``u_lookup.u_arbiter.fill_first_q`` itself. Its D cone
-is the population count copied from the new netlist, whose full adders sit
-between walkers spread over the die, and they drive long wires at 276 ps to
-298 ps of slew:
+Setup closure
+-------------
+
+On the base of 6753565 the ECO missed setup at ``fill_first_q`` by 71.4 ps in
+sign-off timing. The synthesized compare was a chain of full adders, and its
+copied cells drove long wires at 276 ps to 298 ps of slew.
+
+Two changes close it. The RTL counts the walkers in a balanced tree of
+at-least flags, and the script moves every new cell to the median of its pins
+and repairs the nets of new cells first. An intermediate run on clone-4 had
+the tree but placed by the mean of the pins, and its first repair also
+buffered the routed nets that new cells read, with a wire limit of 50 um. It
+still missed by 79.1 ps at ``fill_first_q``. The one threshold input had
+pulled the last stages of the tree to x = 211 um, so the path ran from the
+walkers (x about 350 um) there and back to the arbiter at 339 um. Another 18
+endpoints of port 1 missed by up to 38.2 ps behind buffers added on a routed
+net into an ``urgent_fill`` gate. The final run reads, on extracted
+wires at SS:
 
 ::
 
-    eco_091722/CON (FAx1_ASAP7_75t_L)           131.45  840.96 ^
-    eco_101325/CON (FAx1_ASAP7_75t_L)           129.04 1154.55 ^
-    eco_112109/Y (OA33x2_ASAP7_75t_L)            85.17 1373.58 v
-    u_lookup.u_arbiter.fill_first_q$_DFF_P_/D            1389.20 v
-    slack (VIOLATED)                                     -107.62
+    u_miss.g_walker[8].u_walker.fill_pending_q$_DFF_P_/QN  178.24 137.63  570.16 v
+    eco_095223/Y (AO32x1_ASAP7_75t_L)                        99.11  78.56  742.50 v
+    eco_095231/Y (OA211x2_ASAP7_75t_L)                       32.78  83.94  826.44 v
+    eco_110099/Y (AND3x1_ASAP7_75t_L)                        87.40  62.97 1055.69 ^
+    u_lookup.u_arbiter.fill_first_q$_DFF_P_/D                              1057.96 ^
+    slack (MET)                                                             246.67
 
-The grant paths from the ``urgent_fill`` nets meet with at least 17 ps.
+The worst slew at an output of a new cell is 179.4 ps, at ``fill_first_q``
+itself, which drives the four ``urgent_fill`` gates, and at most 131.0 ps at a
+copied gate. The grant paths through ``urgent_fill`` meet with at least
+40.7 ps. These figures come from ``report_checks`` in a separate timing
+session on the ECO's ``final.odb``, extracted as in the script.
 
 Not run or not met
 ==================
 
-- Setup fails at one endpoint, ``u_lookup.u_arbiter.fill_first_q``: WNS
-  -107.6 ps at SS in the ECO script's report, and -71.4 ps in the sign-off
-  timing of the same database (``signoff run ... --only
-  frozen,equiv,structure,slack``, func mode at SS). Every other path meets, the
-  next worst with +36.2 ps. The repair of the ECO, with sizing and buffering
-  alone or with every move, leaves the miss unchanged. The count must reach
-  the flop in fewer levels: a tree of saturating 2-bit sums (the compare only
-  needs counts of 0 to 3) in place of the synthesized adder chain, or the ECO
-  taking the routed ``fill_backlog`` logic for a count of 3 or more, are the
-  next steps. Neither has been tried.
-- The clock-tree item of ``frozen`` lists the three added flops as changes,
-  because the plan freezes the tree and the ECO adds sinks to it. The sign-off
-  configuration names them under ``except`` with the reason, and frozen then
-  passes.
-- The local proofs pair 50,881 of 88,899 routed nets. Placement and repair
-  rebuilt the base's logic after synthesis, so 7,977 endpoints (347 of them
-  downstream of the ``urgent_fill`` substitutions) are alike in simulation but
-  not proved by the script. They are left unchanged, and only the equivalence
-  checker proves them.
+- The sign-off items drc and routing were not run on this layout, because
+  each takes about 70 minutes on the base and the time available after the
+  timing items did not allow it. placement, grid, macros, ir, power, gatesim,
+  rtl, crossings, corners, parasitics, sdc, constrained and exceptions were
+  not run either.
+- The clock-tree item of ``frozen`` needs the three added flops under
+  ``except``, because the plan freezes the tree and the ECO adds sinks to it.
+  The sign-off configuration names them with the reason.
+- Legalisation with every routed cell locked still moves some new cells far
+  from their anchors when no site is free nearby (72.7 um for one read-back
+  inverter, whose path has 349 ps of slack). The script reports the farthest
+  move but does not act on it.
+- The local proofs pair 50,052 of 87,932 routed nets. Placement and repair
+  rebuilt the base's logic after synthesis, so 7,943 endpoints are alike in
+  simulation but not proved by the script. They are left unchanged, and only
+  the equivalence checker proves them.
 - The sign-off items design and bench ran on the patched RTL, not on a
-  simulation of the ECO'd netlist. The items not listed here were not run on
-  this layout.
+  simulation of the ECO'd netlist. The at-least tree was compared with the
+  count over all 65,536 pending patterns at every threshold in a separate
+  simulation, which is not part of the bench.
