@@ -3,8 +3,8 @@ Integration notes
 =================
 
 We hand over the routed base database, its GDS, the timing and IR reports
-and the restructuring record. Stepping B is not closed yet (see *Stepping B
-ECO*), so only the base views are built by ``make handoff``.
+and the restructuring record. Stepping B has had no whole sign-off run yet
+(see *Stepping B ECO*), so only the base views are built by ``make handoff``.
 
 Views
 =====
@@ -41,14 +41,16 @@ Budgets and margins
 
 - Port budgets count from the mean clock arrival at the registers: 380 ps at
   the lookup ports, 430 ps at the L2 port, 950 ps against ``clk_axi`` at
-  AXI4-Lite. Port registers lie within 22 ps of the mean arrival (clone-2).
-- Insertion delay is about 420 ps on average and 459 ps at most for ``clk``
-  (clone-2, estimated parasitics), over the 380 ps the neighbours were
-  balanced to. The integration's tree must absorb that difference until the
-  block meets its target.
+  AXI4-Lite. Port registers lie within 14 ps of the mean arrival on ``clk``
+  and 3 ps on ``clk_axi`` (clone-4).
+- Insertion delay is about 446 ps on average and 479 ps at most for ``clk``,
+  and 457 ps at most for ``clk_axi`` (clone-4, estimated parasitics), over
+  the 380 ps and 450 ps the neighbours were balanced to. The integration's
+  tree must absorb that difference until the block meets its target.
 - The block's IR analysis assumes chip M8 straps every 40 um per net, VSS at
   y = 10 + 40k um and VDD at 30 + 40k um from the south edge
   (``signoff/mayon_mmu.power.toml``). Another offset changes the feed points.
-  With these feeds the drop misses the limit at the prefetch-buffer macros.
+  The grid over the prefetch-buffer register files is heavier, because
+  each draws about 11 mA on a rail; their drop is the block's largest.
 - Macro power figures (3.5 mW per 64x256, 2.0 mW per 128x64) and every path
   that ends at a macro rest on typical-only views and are estimates.

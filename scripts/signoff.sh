@@ -26,7 +26,8 @@ step() {
 step synthesis make synth
 step layout make finish
 step handoff make handoff
-step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS"
+# The base run renews runs/signoff.csv, which is committed after a change that moves it.
+step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" --record
 
 # OWN CHECKS
 step floorplan make check-floorplan
