@@ -41,12 +41,13 @@ Budgets and margins
 
 - Port budgets count from the mean clock arrival at the registers: 380 ps at
   the lookup ports, 430 ps at the L2 port, 950 ps against ``clk_axi`` at
-  AXI4-Lite. Port registers lie within 14 ps of the mean arrival on ``clk``
-  and 3 ps on ``clk_axi`` (clone-4).
-- Insertion delay is about 446 ps on average and 479 ps at most for ``clk``,
-  and 457 ps at most for ``clk_axi`` (clone-4, estimated parasitics), over
-  the 380 ps and 450 ps the neighbours were balanced to. The integration's
-  tree must absorb that difference until the block meets its target.
+  AXI4-Lite. Port registers lie within 13 ps of the mean arrival on ``clk``
+  and 27 ps on ``clk_axi`` (clone-6).
+- Insertion delay is about 419 ps on average and 453 ps at most for ``clk``,
+  and 412 ps at most for ``clk_axi`` (clone-6, estimated parasitics). The
+  ``clk`` figure is over the 380 ps the neighbours were balanced to, and the
+  integration's tree must absorb that difference until the block meets its
+  target.
 - The block's IR analysis assumes chip M8 straps every 40 um per net, VSS at
   y = 10 + 40k um and VDD at 30 + 40k um from the south edge
   (``signoff/mayon_mmu.power.toml``). Another offset changes the feed points.

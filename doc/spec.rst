@@ -739,9 +739,19 @@ The grid has:
   over the stacks,
 - M7 straps that carry the supply pins of the block.
 
+The register files are 8.36 um wide and can fall between two M7 straps of one
+net, and each draws about 11 mA on a rail in the sign-off power run. Over them
+the grid is heavier:
+
+- the M7 straps of both nets run at half pitch (5.38 um) and 1.36 um wide, for
+  the core's full height, so the chip's M8 straps feed them too,
+- each M5 strap over a macro is tied to the nearest M7 straps of its net by M6
+  bars, twice per 10.75 um.
+
 The IR analysis feeds the grid only where the M8 straps of the chip cross M7,
-not along each strap. The limit is 3% per rail (19 mV at 0.63 V). The design
-is flat, so all of it belongs to this level.
+not along each strap. The limit is 3% per rail, which the sign-off analysis
+takes of the nominal 0.7 V (21 mV). The design is flat, so all of it belongs
+to this level.
 
 =========================  =====  ==============  ==========
 macro                      count  mW each         mW
@@ -751,8 +761,10 @@ macro                      count  mW each         mW
 total                                             79
 =========================  =====  ==============  ==========
 
-The macro figures are estimates at full activity. The standard-cell power
-comes from the activity of the sustained workload run.
+The macro figures are estimates at full activity. The sign-off power run
+takes the macros' own views instead, which give about 6.5 mW for a
+``fakeram7_64x256`` and 7.8 mW for a ``fakeregfile_128x64``. The
+standard-cell power comes from the activity of the sustained workload run.
 
 Clock distribution
 ==================
