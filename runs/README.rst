@@ -93,6 +93,48 @@ named in the last column.
      - 46,414 um2, 64%
      - `clone2.rst`_
 
+   * - clone-3
+     - a7af2cc, 16 walkers
+     - GDS
+     - +30.6
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 46,476 um2, 64%
+     - `clone6.rst`_
+   * - clone-4
+     - 61d48c3, 16 walkers
+     - GDS, whole sign-off run
+     - +22.8
+     - 0
+     - +9.5
+     - 6,192 tracks, no edge short
+     - 0
+     - 46,430 um2, 64%
+     - `clone6.rst`_
+   * - clone-5
+     - 4a2790b, 16 walkers
+     - GDS
+     - +41.3
+     - 0
+     - +9.4
+     - 
+     - 32
+     - 
+     - `clone6.rst`_
+   * - clone-6
+     - 5e6a219, 16 walkers
+     - GDS, whole sign-off run
+     - +32.8
+     - 0
+     - +7.3
+     - 6,899 tracks, no edge short
+     - 0
+     - 46,601 um2, 65%
+     - `clone6.rst`_
+
+.. _clone6.rst: clone6.rst
 .. _walkers.rst: walkers.rst
 .. _resets.rst: resets.rst
 .. _first_layouts.rst: first_layouts.rst
