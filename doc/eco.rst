@@ -214,6 +214,9 @@ session on the ECO's ``final.odb``, extracted as in the script.
 Not run or not met
 ==================
 
+- The base layout moved on to clone-6 (commit 5e6a219), which differs from
+  clone-4 only in the power grid over the register files. The ECO has not
+  been run again on it.
 - The sign-off items drc and routing were not run on this layout, because
   each takes about 70 minutes on the base and the time available after the
   timing items did not allow it. placement, grid, macros, ir, power, gatesim,
