@@ -119,5 +119,6 @@ crossings, equiv, coverage, lvs, bench, grid, rtl, macros, parasitics, slack
 Both pins hang on ``scan_en_root_0``, which the root buffer of the scan-enable
 tree, a BUFx2 after repair, drives over 344 um of wire. On clone-4 the same
 tree passed. The root needs a strong cell that repair keeps, or a slew repair
-after routing. The remaining groups (drc, routing, mutants, clocks and the
-constraint checks) had not ended when this record was written.
+after routing. Exceptions, clocks (13 of 13), constrained (19 of 19) and sdc (20 of 20)
+passed later in the run. Drc, routing, mutants and record had not ended when
+this record was written, so ``runs/signoff.csv`` holds no row of clone-6.
