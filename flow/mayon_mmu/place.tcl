@@ -276,10 +276,36 @@ proc buffer_level {level items limit master_name} {
 set drivers [buffer_level leaf $sinks 24 BUFx4f_ASAP7_75t_L]
 set drivers [buffer_level branch $drivers 16 BUFx8_ASAP7_75t_L]
 set drivers [buffer_level trunk $drivers 8 BUFx12f_ASAP7_75t_L]
-set drivers [buffer_level root $drivers 8 BUFx12f_ASAP7_75t_L]
+# Above the trunk buffers, which lie along the whole die, each level pairs its neighbours, so
+# that no net reaches more than about 150 um from its driver. One root over all of them left
+# 0.36 ns edges at the far ends at SS. These nets keep to M6 and M7.
+set upper_levels {spine upper root}
+foreach level $upper_levels {
+  set drivers [buffer_level $level $drivers 2 BUFx12f_ASAP7_75t_L]
+  if {[llength $drivers] == 1} {
+    break
+  }
+}
 foreach item $drivers {
   [lindex $item 2] connect $scan_net
 }
+
+# The tree is held as built. Under the functional constraints scan_en is constant, and a later
+# repair took the root down to BUFx2 behind a slew buffer, which left 344 um of wire with a
+# 0.55 ns edge at SS. The buffers keep their size and their nets take no new buffers.
+set scan_tree_cells {}
+set scan_tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    lappend scan_tree_cells [$inst getName]
+    lappend scan_tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set_dont_touch [get_cells $scan_tree_cells]
+set_dont_touch [get_nets $scan_tree_nets]
+set_net_routing -layers M6-M7 [lsearch -all -inline -regexp $scan_tree_nets \
+  "^scan_en_([join $upper_levels |])_"]
+puts "scan_en tree held: [llength $scan_tree_cells] buffers"
 puts "old scan_en buffers removed: [llength $old_buffers], sinks: [llength $sinks]"
 global_connect
 
