@@ -56,9 +56,11 @@ foreach gate $gates {
 # The gates come from synthesis in LVT, which at the slow corner's low supply is about five
 # times slower than at the fast one, against under two for the SLVT tree buffers. Balanced at
 # the slow corner, the gated registers then came 40 to 60 ps early at the fast one and failed
-# hold against their neighbours. The gates take the same size in SLVT. The divider's gate
-# stays as it is, since the constraints find it by its cell.
-set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+# hold against their neighbours. The gates take SLVT, at twice the drive of synthesis's cell:
+# with ICGx2 a gate took 40 to 48 ps into its tree at SS, and the gated branches set the
+# insertion delay of the whole tree. The divider's gate stays as it is, since the
+# constraints find it by its cell.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 foreach gate $gates {
   if {![string match u_clock_reset* [$gate getName]]} {
     $gate swapMaster $gate_master
@@ -68,10 +70,13 @@ detailed_placement
 
 # TRUNK
 # clk comes in at mid-height on the west edge. The trunk runs east along the middle of the
-# die, one buffer a column: the control end with bank 0, bank 1, the west and east halves of
-# the centre, bank 2 and bank 3. Each stop drives the next one and the taps of its column. A
-# bank has one tap. Each half of the centre holds thousands of registers and gets one tap in
-# its north and one in its south half.
+# die, one buffer a stop: the control end with bank 0, bank 1, the centre, bank 2 and bank 3.
+# Each stop drives the next one and the taps of its columns, which stand beside it, so that
+# the trunk's nets stay short and each tap drives the wire out to its region. A bank has one
+# tap. Each half of the centre holds thousands of registers and gets one tap in its north and
+# one in its south half; both halves share one stop, which saves the east of the die a stop
+# of about 40 ps. With a stop a column and the taps at their regions, the latest registers
+# came 431 ps after the port (signoff's SS parasitics).
 set clock_cell BUFx12_ASAP7_75t_SL
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set core [$block getCoreArea]
@@ -153,12 +158,16 @@ proc clock_cell {name x y {cell ""}} {
   return $inst
 }
 
+set stop_groups {bank0 bank1 {centre_west centre_east} bank2 bank3}
 set trunk_input $root_net
 set trunk_nets {}
 set tap_nets {}
 set stop 0
-foreach {column edge} $columns {
-  set names [lsort [lsearch -all -inline -glob [dict keys $taps] ${column}*]]
+foreach group $stop_groups {
+  set names {}
+  foreach column $group {
+    lappend names {*}[lsort [lsearch -all -inline -glob [dict keys $taps] ${column}_*]]
+  }
   if {![llength $names]} {
     continue
   }
@@ -178,11 +187,14 @@ foreach {column edge} $columns {
   set trunk [clock_cell clock_trunk_$stop $stop_x $middle_y $trunk_cell]
   [$trunk findITerm A] connect $trunk_input
   set trunk_input [[$trunk findITerm Y] getNet]
-  dict set trunk_nets $column $trunk_input
+  foreach column $group {
+    dict set trunk_nets $column $trunk_input
+    dict set stop_xs $column $stop_x
+  }
 
   dict for {name point} $points {
     lassign $point x y count
-    set tap [clock_cell clock_tap_$name $x $y]
+    set tap [clock_cell clock_tap_$name $stop_x $middle_y]
     [$tap findITerm A] connect $trunk_input
     set tap_net [[$tap findITerm Y] getNet]
     foreach sink [dict get $taps $name] {
@@ -204,7 +216,7 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 dict for {column net} $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [lmap net [dict values $trunk_nets] {$net getName}]
+set_net_routing -layers M6-M7 [lsort -unique [lmap net [dict values $trunk_nets] {$net getName}]]
 
 # Nets behind the clock gates, the divider's among them, get trees only when listed.
 set gated_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
@@ -224,27 +236,19 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -max_skew $ma
   -apply_ndr none
 
 # MACRO CLOCK PINS BACK
-# The macros of a column share a tap of their own on the trunk, with its own tree. The tap
+# The macros of a column share a tap of their own beside its stop, with its own tree. The tap
 # balance below then brings them in line with their registers.
 set macro_taps {}
 foreach term $macro_clocks {
-  lassign [$term getAvgXY] found x y
-  set column [string map {_north "" _south ""} [tap_of $x $y]]
-  dict lappend macro_taps $column [list $term $x $y]
+  set column [string map {_north "" _south ""} [tap_of {*}[lrange [$term getAvgXY] 1 2]]]
+  dict lappend macro_taps $column $term
 }
 set macro_nets {}
 dict for {column sinks} $macro_taps {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    set sum_x [expr {$sum_x + [lindex $sink 1]}]
-    set sum_y [expr {$sum_y + [lindex $sink 2]}]
-  }
-  set tap [clock_cell clock_tap_${column}_macros [expr {$sum_x / [llength $sinks]}] \
-    [expr {$sum_y / [llength $sinks]}]]
+  set tap [clock_cell clock_tap_${column}_macros [dict get $stop_xs $column] $middle_y]
   [$tap findITerm A] connect [dict get $trunk_nets $column]
   foreach sink $sinks {
-    [lindex $sink 0] connect [[$tap findITerm Y] getNet]
+    $sink connect [[$tap findITerm Y] getNet]
   }
   lappend macro_nets [[$tap findITerm Y] getNet]
   puts "macro tap $column: [llength $sinks] clock pins"
@@ -294,11 +298,11 @@ foreach net $tap_nets {
 }
 
 set delay_cell BUFx2_ASAP7_75t_SL
-proc delay_ahead {inst count} {
+proc delay_ahead {inst count {pin A}} {
   lassign [$inst getLocation] x y
   set name [$inst getName]_delay
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$inst getName]/A] \
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$inst getName]/$pin] \
       -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
   }
@@ -306,6 +310,52 @@ proc delay_ahead {inst count} {
 
 set tolerance 8.0
 set step 16.0
+
+# GATE BALANCE
+# A tap's tree reaches its clock gates, not the trees below them, so the registers of one gate
+# could come 50 ps before those of another on the same tap: bank 2's row registers at 310 ps
+# and its fill registers, whose gate lies in the centre, at 362, which failed setup from fill
+# to row by 8 ps after routing. Each gate whose latest register lies early against the latest
+# register of its tap gets delay buffers ahead of its clock pin, before the taps are balanced.
+proc gates_below {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend found $inst
+    } elseif {![$master isBlock] && ![$master isSequential]} {
+      lappend found {*}[gates_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+estimate_parasitics -placement
+set gate_padded 0
+set gate_count 0
+foreach net $tap_nets {
+  set tap [[$net getFirstOutput] getInst]
+  set target [tap_latency $tap]
+  foreach gate [gates_below $net] {
+    set latest 0.0
+    foreach pin [clock_pins_below [[$gate findITerm GCLK] getNet]] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set count [expr {int(($target - $latest) / $step)}]
+    incr gate_count
+    if {$target - $latest < $tolerance || $count < 1} {
+      continue
+    }
+    delay_ahead $gate $count CLK
+    incr gate_padded $count
+  }
+}
+puts "gate balance: $gate_count gates, delay buffers $gate_padded"
+detailed_placement
 # The macros' typical view asks 50 ps of hold at every corner, which their input registers,
 # balanced with them, met only with several buffers a pin at the fast corner. Their trees end
 # this much ahead of the registers, which the write and address paths can spare at the slow
