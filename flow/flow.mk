@@ -11,9 +11,10 @@ include $(ROOT_DIR)/tools/pnr.mk
 
 # STAGES
 # Each stage reads the database of the one before. A stage joins the chain once its script
-# exists, so the clock tree comes between placement and global routing.
+# exists, so the clock tree comes between placement and global routing, and the setup fix on
+# the routed database between detailed routing and fill.
 SCRIPT_DIR := $(FLOW_DIR)/$(DESIGN)
-STAGES := $(foreach stage,floorplan pdn place cts groute route finish,\
+STAGES := $(foreach stage,floorplan pdn place cts groute route fix finish,\
   $(if $(wildcard $(SCRIPT_DIR)/$(stage).tcl),$(stage)))
 
 SHARED_INPUTS := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(SCRIPT_DIR)/setup.tcl \
