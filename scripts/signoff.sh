@@ -32,7 +32,9 @@ step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" --record
 # OWN CHECKS
 step floorplan make check-floorplan
 step vt make check-vt
-step insertion make check-insertion
+# Insertion delay on the sign-off run's SS extraction. The placement estimate reads long on
+# the routed design (clone-6: 453 ps estimated, 431 ps extracted).
+step insertion make check-insertion ROUTED_SPEF="$PWD/build/signoff/mayon_mmu/parasitics/SS.spef"
 step scan make check-scan
 step xcheck make xcheck
 step selftest make checks-selftest
