@@ -336,7 +336,13 @@ foreach item $eco_registers {
   }
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
   [$flop findITerm CLK] connect [[$sibling findITerm CLK] getNet]
-  [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
+  # The scan-enable tree is held against repair, which also bars new pins on its nets: the
+  # hold is lifted for the connection and set again.
+  set scan_enable [[$sibling findITerm SE] getNet]
+  set held_enable [$scan_enable isDoNotTouch]
+  $scan_enable setDoNotTouch 0
+  [$flop findITerm SE] connect $scan_enable
+  $scan_enable setDoNotTouch $held_enable
   set chain_in [$sibling findITerm SI]
   [$flop findITerm SI] connect [$chain_in getNet]
   $chain_in disconnect
@@ -612,6 +618,62 @@ note nets_rerouted [llength $touched]
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc [stage_file eco drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# SETUP ON EXTRACTED WIRES
+# As in the base's fix stage: on the clone-8 base, the routed ECO met setup by 0.1 ps behind
+# a new AO21x1 with a 190 ps edge. The cells of failing paths, with a margin, are sized and
+# buffered on the extracted wires, and their nets routed again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+note setup_before_fix [sta::format_time [sta::worst_slack_cmd max] 2]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning \
+  -few_cells
+detailed_placement
+check_placement
+set fixed {}
+set fix_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} {
+      continue
+    }
+    if {[lsearch -exact $added $inst] < 0} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr repaired
+      }
+      if {$x != $new_x || $y != $new_y} {
+        incr moved
+      }
+    }
+  } else {
+    lappend added $inst
+  }
+  incr fix_count
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend fixed $net
+    }
+  }
+}
+foreach net [lsort -unique $fixed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note cells_changed_by_fix $fix_count
+global_route -end_incremental
+detailed_route -output_drc [stage_file eco drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+note cells_added_total [llength $added]
+note cells_resized_total $repaired
+note cells_moved_total $moved
 
 set drc_report [open [stage_file eco drc.rpt]]
 note router_violations [regexp -all {violation type:} [read $drc_report]]
