@@ -51,14 +51,28 @@ line arrives. It holds the port queues with registered ready, the S2 to S5 regis
 ports, the S1 arbiter with its alternating conflict priority, the miss queue and its guard, the
 walk table taking two queue heads a cycle, the walk-response drain and staging buffers, the
 withheld grant, the bank fill buffers with the read and write slots, and the 16-cycle urgent rule.
-Page 0 lives in bank 0 and page 1 in bank 1. A lookup's macro access is its S2 cycle, and a fill
-write granted in S1 writes in the next cycle.
+Pages 0 and 1 are walked, and page 0 lives in bank 0 and page 1 in bank 1. Port 0 can also look
+up a hot page, which is always in the TLB of bank 0 and is never walked. Hot-page lookups have no
+limit, so port 0 can be granted in every cycle and keep its S5 slots and bank 0 busy. This is the
+traffic against which the withheld grant and the urgent fill slot are needed. A lookup's macro
+access is its S2 cycle, and a fill write granted in S1 writes in the next cycle.
 
 It checks that every accepted lookup is held in exactly one place and answered once, that a miss
 queue and a port queue never overflow, one busy walker per page, that merged lookups match their
-walker's page and that walk answers equal the page table. It also checks that a walk response
-never waits more than 6 cycles in staging and a fill never more than 6 cycles in the bank buffer,
-which is the starvation check. A deadlock is a state that every input leaves unchanged.
+walker's page and that walk answers equal the page table. It also checks that the miss-queue
+entries, the lookups in S2 to S4 and the misses in S5 together never exceed the queue depth,
+which is the reservation that the guard makes. With at most three walked lookups in flight the
+five-entry queue cannot overflow, so the reservation is the check that reaches the guard.
+
+Two limits make up the starvation check. A walk response never finds six S5 slots in a row
+taken, because the grant withheld after its first taken slot leaves the fifth slot after it
+empty. The specification gives four cycles, and the model allows one more because it lets a
+staged response take the slot of the cycle it is staged in, a cycle before the design can.
+A fill never waits ``FILL_URGENT + 3`` cycles in the bank buffer, because once urgent it keeps
+lookups out of its bank and gets its read in the next cycle and its write slot in the one after.
+Both limits are the worst case of the rules. A run outside ``make model`` with either limit
+lowered by one finds an error in the model as specified. A deadlock is a state that every input
+leaves unchanged.
 
 Left out
 --------
@@ -78,7 +92,9 @@ for duplicate entries, which the message model does. Each bank is a single half,
 needs a cycle without any lookup in its bank (the worst case). The fill arbiter's bus register is
 folded into the step from walker to bank buffer. L2 traffic and walker latency are reduced to the
 nondeterministic leaf arrival, and faults, walk-cache fills and prefetch-buffer fills are not
-modelled. A lookup answers with a ghost copy of its page, which stands for the PPN.
+modelled. A walk response answers with a ghost copy of its page, which stands for the PPN. A hit
+is not compared with the page table, so a result keeps its page only for a miss. Only port 0
+sends hot-page lookups, and only to bank 0.
 
 The pipeline model did not fit in five minutes at the sizes of the design, so it was cut down:
 
@@ -89,11 +105,11 @@ The pipeline model did not fit in five minutes at the sizes of the design, so it
      - design
      - pipeline model
    * - walkers
-     - 12
+     - 16
      - 2
    * - miss-queue entries
      - 16
-     - 2
+     - 5
    * - merge-list entries
      - 8
      - 1
@@ -103,16 +119,24 @@ The pipeline model did not fit in five minutes at the sizes of the design, so it
    * - wait before a fill takes the slot
      - 16 cycles
      - 2 cycles
-   * - lookups in flight per port
+   * - lookups of walked pages in flight
      - tag space
-     - 3
+     - 2 on port 0, 1 on port 1
+   * - hot-page lookups in flight
+     - tag space
+     - no limit, port 0 only
 
-A first run with a four-entry queue, an eight-cycle hold and a four-cycle urgent wait passed
-29.4 million states without an error before its five minutes ran out. The guard, the hold and the
-urgent rule are written in terms of these constants, so their logic is the same as in the design,
-but the bounds are only proved for the small sizes. The rumur liveness pass did not finish on the
-pipeline model, so there it is replaced by the stuttering deadlock check and the two waiting
-limits.
+A first run of an earlier form of the model, with a four-entry queue, an eight-cycle hold and a
+four-cycle urgent wait, passed 29.4 million states without an error before its five minutes ran
+out. The guard, the hold and the urgent rule are written in terms of these constants, so their
+logic is the same as in the design, but the bounds are only proved for the small sizes. The miss
+queue has five entries because the guard counts a port's four lookups in S2 to S5 and grants it in
+every cycle only when one more entry is free. With four entries the S5 slots of a port are never
+taken for long, and a run with ``MISS_QUEUE_DEPTH`` set to 4 did not find mutant 3 (4,580,085
+states in 137 s). The walked lookups are held to three. With one on each port the model has 416,530
+states, and with two on each port it had explored 10.49 million states when its five minutes ran
+out. The rumur liveness pass did not finish on the pipeline model, so there it is replaced by the
+stuttering deadlock check and the two waiting limits.
 
 Decisions
 ---------
@@ -129,8 +153,9 @@ belong in the specification:
   released without a fill.
 - The miss-queue guard counts every lookup granted in the previous four cycles (the four
   registers after the S1 grant) plus this cycle's grants. The miss push is registered after S4, so
-  a lookup can still add an entry in its S5 cycle. Counting only three registers overflows the
-  queue (pipeline mutant 2).
+  a lookup can still add an entry in its S5 cycle. Counting only three registers lets in more
+  lookups than the queue has entries for (pipeline mutant 2). In the earlier form of the model,
+  with a two-entry queue, this overflowed the queue.
 - When the guard allows only one of two grants, it goes to the port that the alternating conflict
   priority favours.
 - The withheld grant is set once, in the first cycle in which a staged walk response finds its S5
@@ -146,7 +171,8 @@ belong in the specification:
 Results
 -------
 
-These runs were made with ``make model`` and ``make model-mutants`` on 4 threads.
+These runs were made with ``make model`` and ``make model-mutants`` on 4 threads, pinned with
+``taskset -c 12-14`` to three cores of a machine that was running other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +185,17 @@ These runs were made with ``make model`` and ``make model-mutants`` on 4 threads
    * - messages
      - 3,333,542
      - 16,478,951
-     - 79 s
+     - 150 s
      - no error, liveness proved
    * - pipeline
-     - 14,913,365
-     - 68,375,515
-     - 253 s
+     - 3,815,267
+     - 13,724,642
+     - 129 s
      - no error
 
 Neither model found an error in the protocol with the decisions above. Before the properties were
-trusted, each model was broken on purpose, and the checker had to find the break:
+trusted, each model was broken on purpose, and the checker had to find the break. The length of
+each error trace is given in rules, and in the pipeline model a rule is one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -176,40 +203,45 @@ trusted, each model was broken on purpose, and the checker had to find the break
    * - mutant
      - change
      - found as
+     - states
    * - messages 1
      - merge compare ignores the page
-     - answer differs from the page table (14 steps)
+     - answer differs from the page table (10 steps)
+     - 858
    * - messages 2
      - invalid way taken before the way that holds the page
-     - page twice in the set (24 steps)
+     - page twice in the set (25 steps)
+     - 527,714
    * - messages 3
      - walker released with a request in its merge list
-     - lookup held in no place (15 steps)
+     - lookup held in no place (16 steps)
+     - 2,032
    * - pipeline 1
      - walker released in the cycle a miss merges into it
-     - lookup held in no place (17 cycles)
+     - lookup held in no place (19 cycles)
+     - 1,281,462
    * - pipeline 2
      - guard counts three registers instead of four
-     - miss queue overflow (18 cycles)
+     - more reserved lookups than miss-queue entries (6 cycles)
+     - 766
    * - pipeline 3
      - no withheld grant
-     - not found, 16,974,709 states in 274 s
+     - walk response finds six S5 slots in a row taken (15 cycles)
+     - 665,601
    * - pipeline 4
      - no urgent fill slot
-     - not found, 15,378,543 states in 257 s
+     - fill still waiting after five cycles in the bank buffer (15 cycles)
+     - 635,512
 
-Pipeline mutants 3 and 4 survive, so ``make model-mutants`` fails on them, and the pipeline
-model does not check either form of starvation. Mutant 3 survives because a port holds at most
-three lookups in the model, so at least two of every five S5 slots are free and a staged walk
-response always finds one. Mutant 4 survives because each bank has one page. While that page's
-fill waits, every lookup to the bank misses, the misses fill the merge list and the miss queue,
-and the guard then stops the grants, so the bank never sees the sustained hits that would starve
-the fill. Both checks need an always-present page per bank whose lookups do not count against
-the limit of three, and that did not fit in five minutes. Until then the testbench scenarios
-``walk_response_slot`` and ``fill_under_hits`` below are the only checks of the withheld grant
-and the urgent fill slot.
+All seven mutants are found, and ``make model-mutants`` passes. Pipeline mutants 3 and 4 are found
+through the hot-page lookups on port 0 and the five-entry miss queue. The earlier form of the model
+had no hot page, three lookups per port and a two-entry queue, and both survived there. Its guard
+allowed at most two lookups in S2 to S5 of both ports, so the S5 slots and the banks were never
+busy for long. The miss-queue overflow check can no longer fire, since three walked lookups cannot
+fill five entries, so pipeline mutant 2 is found by the reservation check instead.
 
-The pipeline run takes 253 s of its 300 s limit, so a slower or busier machine can stop it.
+Trace lengths and mutant state counts can differ between runs, because the four threads share
+the search.
 
 Testbench scenarios
 -------------------
@@ -300,7 +332,7 @@ design's bench list, and a phase by the label it prints.
   eight walks of its own misses end. Each of these responses may take at most 4 cycles more,
   the specification's limit after a staged response first finds its slot taken, and at least
   one must take longer than idle. We check 360 TLB hits, 8 walks and 0 merges. The staging buffer
-  is not seen at the ports, so the model's 6-cycle limit is checked through this bound.
+  is not seen at the ports, so the model's limit of five taken slots is checked through this bound.
 
 ``fill_under_hits``
   Both ports look up pages of bank 0 in every cycle, in the half of the bank that holds W's set,

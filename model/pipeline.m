@@ -1,14 +1,25 @@
 const
   PORT_COUNT: 2;
   PORT_QUEUE_DEPTH: 2;
-  MAX_OUTSTANDING: 3;           -- lookups a port keeps in flight
-  MISS_QUEUE_DEPTH: 2;
+  PORT_0_LOOKUPS: 2;            -- lookups of walked pages each port keeps in flight
+  PORT_1_LOOKUPS: 1;
   WALKER_COUNT: 2;
-  PAGE_COUNT: 2;                -- page n lives in bank n
+  PAGE_COUNT: 2;                -- walked pages, page n lives in bank n
+  HOT_PAGE: PAGE_COUNT;         -- always in the TLB of bank 0, looked up by port 0 only
   HOLD_CYCLES: 3;               -- walker stays busy after its demand fill is written (8 in the design)
   FILL_URGENT: 2;               -- cycles after which a fill takes the bank slot (16 in the design)
-  FILL_LIMIT: 6;                -- longest wait a fill may see in the bank buffer
-  STAGING_LIMIT: 6;             -- longest wait a walk response may see in staging
+
+  -- The guard grants a port in every cycle only while the free entries exceed its four
+  -- lookups in S2 to S5, so the queue needs five entries for a port to run at full rate.
+  MISS_QUEUE_DEPTH: 5;
+
+  -- Once urgent, a fill keeps lookups out of its bank, so its read gets the next cycle and
+  -- its write slot the one after, and no fill waits FILL_URGENT + 3 cycles.
+  FILL_LIMIT: FILL_URGENT + 3;
+
+  -- The grant withheld after the first taken slot leaves the fifth slot after it empty, so
+  -- no walk response finds six slots in a row taken.
+  STAGING_LIMIT: 5;
 
   -- 0 is the pipeline as specified. 1 frees a walker in the cycle a miss merges into it,
   -- 2 counts only three stages in the miss-queue guard, 3 drops the withheld grant,
@@ -19,12 +30,13 @@ type
   port_t: 0..PORT_COUNT-1;
   walker_t: 0..WALKER_COUNT-1;
   page_t: 0..PAGE_COUNT-1;
+  lookup_page_t: 0..HOT_PAGE;
   bank_t: 0..PAGE_COUNT-1;
   queue_slot_t: 0..PORT_QUEUE_DEPTH-1;
   queue_count_t: 0..PORT_QUEUE_DEPTH;
   miss_slot_t: 0..MISS_QUEUE_DEPTH-1;
   miss_count_t: 0..MISS_QUEUE_DEPTH;
-  outstanding_t: 0..MAX_OUTSTANDING;
+  outstanding_t: 0..PORT_0_LOOKUPS;
   hold_t: 0..HOLD_CYCLES;
   fill_wait_t: 0..FILL_LIMIT;
   staging_wait_t: 0..STAGING_LIMIT;
@@ -32,13 +44,15 @@ type
   -- request in S2, result from S3 on
   request_t: record
     valid: boolean;
-    page: page_t;
+    page: lookup_page_t;
   end;
 
+  -- A hit answers from the TLB, so a result keeps its page only for a miss.
   result_t: record
     valid: boolean;
-    page: page_t;
+    hot: boolean;
     hit: boolean;
+    page: page_t;
   end;
 
   miss_t: record
@@ -84,10 +98,10 @@ type
 
 var
   -- PORTS
-  port_queue: array [port_t] of array [queue_slot_t] of page_t;
+  port_queue: array [port_t] of array [queue_slot_t] of lookup_page_t;
   port_count: array [port_t] of queue_count_t;
   ready: array [port_t] of boolean;
-  outstanding: array [port_t] of outstanding_t;
+  outstanding: array [port_t] of outstanding_t;   -- hot pages not counted
 
   -- PIPELINE
   s2: array [port_t] of request_t;
@@ -113,6 +127,14 @@ begin
   walker[w].merge.valid := false;
 end;
 
+function bank_of(page: lookup_page_t): bank_t;
+begin
+  if page = HOT_PAGE then
+    return 0;
+  end;
+  return page;
+end;
+
 function walker_has_response(w: walker_t; p: port_t): boolean;
 begin
   return walker[w].state = LEAF
@@ -133,14 +155,31 @@ begin
   return count;
 end;
 
+-- miss-queue entries and the lookups that may still take one
+function reserved(): 0..32;
+var count: 0..32;
+begin
+  count := miss_count;
+  for p: port_t do
+    if s2[p].valid then count := count + 1; end;
+    if s3[p].valid then count := count + 1; end;
+    if s4[p].valid then count := count + 1; end;
+    if s5[p].valid & !s5[p].hit then count := count + 1; end;
+  end;
+  return count;
+end;
+
 function holdings(p: port_t): 0..32;
 var count: 0..32;
 begin
-  count := port_count[p];
-  if s2[p].valid then count := count + 1; end;
-  if s3[p].valid then count := count + 1; end;
-  if s4[p].valid then count := count + 1; end;
-  if s5[p].valid then count := count + 1; end;
+  count := 0;
+  for i: queue_slot_t do
+    if i < port_count[p] & port_queue[p][i] != HOT_PAGE then count := count + 1; end;
+  end;
+  if s2[p].valid & s2[p].page != HOT_PAGE then count := count + 1; end;
+  if s3[p].valid & !s3[p].hot then count := count + 1; end;
+  if s4[p].valid & !s4[p].hot then count := count + 1; end;
+  if s5[p].valid & !s5[p].hot then count := count + 1; end;
   if staging[p].valid then count := count + 1; end;
   for i: miss_slot_t do
     if i < miss_count & miss_queue[i].port = p then count := count + 1; end;
@@ -191,15 +230,16 @@ end;
 
 -- ONE CLOCK CYCLE
 -- request: 0 is no request, n + 1 a lookup of page n. leaf: the walker's leaf line arrives.
-ruleset request0: 0..PAGE_COUNT; request1: 0..PAGE_COUNT; leaf0: boolean; leaf1: boolean do
+-- Hot-page lookups have no limit, so port 0 can hold its S5 slots and bank 0 in every cycle.
+ruleset request0: 0..HOT_PAGE + 1; request1: 0..PAGE_COUNT; leaf0: boolean; leaf1: boolean do
 rule "cycle"
-  (request0 = 0 | outstanding[0] < MAX_OUTSTANDING)
-  & (request1 = 0 | outstanding[1] < MAX_OUTSTANDING)
+  (request0 = 0 | request0 = HOT_PAGE + 1 | outstanding[0] < PORT_0_LOOKUPS)
+  & (request1 = 0 | outstanding[1] < PORT_1_LOOKUPS)
   & (!leaf0 | walker[0].state = WALK)
   & (!leaf1 | walker[1].state = WALK)
 ==>
 var
-  request: array [port_t] of 0..PAGE_COUNT;
+  request: array [port_t] of 0..HOT_PAGE + 1;
   leaf: array [walker_t] of boolean;
   next_walker: array [walker_t] of walker_entry_t;
   next_bank: array [bank_t] of bank_entry_t;
@@ -238,7 +278,9 @@ begin
   for p: port_t do
     pushes[p] := false;
     if s5[p].valid & s5[p].hit then
-      outstanding[p] := outstanding[p] - 1;
+      if !s5[p].hot then
+        outstanding[p] := outstanding[p] - 1;
+      end;
       if staging[p].valid then
         if staging[p].wait = 0 then
           next_withhold[p] := true;
@@ -324,6 +366,7 @@ begin
       if walker[chosen].demand_pending & walker[chosen].demand_port = p then
         next_staging[p].page := walker[chosen].page;
         next_walker[chosen].demand_pending := false;
+        undefine next_walker[chosen].demand_port;
       else
         next_staging[p].page := walker[chosen].merge.page;
         next_walker[chosen].merge.valid := false;
@@ -362,7 +405,8 @@ begin
       undefine next_bank[b].walker;
       undefine next_bank[b].wait;
       next_bank[b].phase := FILL_EMPTY;
-    elsif bank[b].phase = FILL_READ & !(s2[0].valid & s2[0].page = b) & !(s2[1].valid & s2[1].page = b) then
+    elsif bank[b].phase = FILL_READ & !(s2[0].valid & bank_of(s2[0].page) = b)
+          & !(s2[1].valid & bank_of(s2[1].page) = b) then
       next_bank[b].phase := FILL_WRITE;
     end;
     if bank[b].phase != FILL_EMPTY & !bank[b].write_in_s2 then
@@ -415,15 +459,15 @@ begin
       next_withhold[p] := false;
     end;
   end;
-  if wants[first] & !bank_taken[port_queue[first][0]] & free >= flight + grants + 1 then
+  if wants[first] & !bank_taken[bank_of(port_queue[first][0])] & free >= flight + grants + 1 then
     grant[first] := true;
     grants := grants + 1;
-    bank_taken[port_queue[first][0]] := true;
+    bank_taken[bank_of(port_queue[first][0])] := true;
   end;
-  if wants[second] & !bank_taken[port_queue[second][0]] & free >= flight + grants + 1 then
+  if wants[second] & !bank_taken[bank_of(port_queue[second][0])] & free >= flight + grants + 1 then
     grant[second] := true;
     grants := grants + 1;
-    bank_taken[port_queue[second][0]] := true;
+    bank_taken[bank_of(port_queue[second][0])] := true;
   end;
   if wants[first] & wants[second] & (grant[first] != grant[second]) then
     port_1_first := grant[0];
@@ -439,13 +483,14 @@ begin
   for p: port_t do
     s5[p] := s4[p];
     s4[p] := s3[p];
+    undefine s3[p];
     s3[p].valid := s2[p].valid;
     if s2[p].valid then
-      s3[p].page := s2[p].page;
-      s3[p].hit := bank[s2[p].page].present;
-    else
-      undefine s3[p].page;
-      undefine s3[p].hit;
+      s3[p].hot := s2[p].page = HOT_PAGE;
+      s3[p].hit := s3[p].hot | bank[bank_of(s2[p].page)].present;
+      if !s3[p].hit then
+        s3[p].page := s2[p].page;
+      end;
     end;
     s2[p].valid := grant[p];
     if grant[p] then
@@ -472,7 +517,9 @@ begin
       end;
       port_queue[p][port_count[p]] := request[p] - 1;
       port_count[p] := port_count[p] + 1;
-      outstanding[p] := outstanding[p] + 1;
+      if request[p] != HOT_PAGE + 1 then
+        outstanding[p] := outstanding[p] + 1;
+      end;
     end;
     ready[p] := port_count[p] < PORT_QUEUE_DEPTH;
   end;
@@ -513,6 +560,9 @@ invariant "every accepted lookup is held in exactly one place"
   forall p: port_t do
     holdings(p) = outstanding[p]
   end;
+
+invariant "every lookup that may still miss has a miss-queue entry"
+  reserved() <= MISS_QUEUE_DEPTH;
 
 invariant "one busy walker per page"
   forall a: walker_t do forall b: walker_t do
