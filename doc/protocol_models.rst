@@ -96,6 +96,13 @@ modelled. A walk response answers with a ghost copy of its page, which stands fo
 is not compared with the page table, so a result keeps its page only for a miss. Only port 0
 sends hot-page lookups, and only to bank 0.
 
+Three rules of the pipeline model differ from the RTL, each on the safe side. The model sees a
+taken slot in S5, where the bank arbiter sees it one cycle earlier. The model withholds a grant
+until the port next asks for one, where the RTL withholds exactly one cycle's grant. The model's
+guard also counts hits in S5, where the RTL counts only the misses there. With three walked
+lookups in flight, cases that need many walks at once, such as a blocked queue head with both
+walkers busy, are reached less often than in the earlier form of the model.
+
 The pipeline model did not fit in five minutes at the sizes of the design, so it was cut down:
 
 .. list-table::

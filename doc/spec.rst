@@ -851,8 +851,6 @@ with macros, pins and clock tree frozen.
 Protocol model findings
 =======================
 
-**This section is filled from the Murphi runs.** No results are recorded yet.
-
 Two Murphi models cover miss handling. The message model has two ports, two
 walkers, one bank with a two-way set, two pages, a merge list of one and one
 credit, and treats any message that a state does not expect as an error. The
@@ -861,3 +859,10 @@ slots cycle by cycle with the stalls and bypasses stated above. Both check
 that a walker has one owner, that each answer equals the page table, that no
 page is held twice in a TLB set, and that the design cannot deadlock, fill
 starvation and response-slot starvation included.
+
+Neither model finds an error in the rules of this specification, and each
+finds every mutant of its rules that ``make model-mutants`` builds, the
+withheld grant and the urgent fill slot among them (*Protocol models of miss
+handling*, Results). The pipeline model gives a staged walk response one
+more taken slot than the four cycles above, because it lets a response take
+the slot of the cycle in which it is staged.
