@@ -297,13 +297,16 @@ foreach net $tap_nets {
   dict set tap_pins $tap [clock_pins_below $net]
 }
 
+# A delay net is named without the brackets and dots of its gate's name. The extracted SPEF
+# writes a bracket inside a net name as an escaped underscore, which the timer then cannot read.
 set delay_cell BUFx2_ASAP7_75t_SL
 proc delay_ahead {inst count {pin A}} {
   lassign [$inst getLocation] x y
   set name [$inst getName]_delay
+  regsub -all {[^A-Za-z0-9_]} $name _ net_name
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$inst getName]/$pin] \
-      -buffer_name $name -net_name ${name}_net \
+      -buffer_name $name -net_name ${net_name}_net \
       -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
   }
 }
