@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 8 -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning \
   -few_cells
+
+# Sign-off's extraction reads some nets slightly slower than this one: on clone-9 the output
+# of a hold buffer came to 322.4 ps against the 320 ps slew limit there and passed here.
+# Nets within 5% of a slew or load limit are repaired on the extracted wires as well.
+repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
 check_placement
 
