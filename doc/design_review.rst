@@ -49,8 +49,8 @@ First review
      - ``test=walkers``: every walker busy and misses on both ports until the
        ports push back, each accepted lookup answered. The Murphi pipeline
        model also covers it.
-     - passes, ``test=walkers`` (bench, commit c42f22b). The Murphi model
-       is not run yet.
+     - passes, ``test=walkers`` (bench, commit c42f22b), and the pipeline
+       model finds no error (``make model``)
    * - 3
      - Walks latched the live ROOT register. A walk that starts between the
        ROOT_LO and ROOT_HI writes uses a mixed root, and a control reset alone
@@ -87,8 +87,9 @@ First review
      - ``test=resets`` (both resets at minimum length in each cycle of an
        AXI4-Lite transfer) and ``test=root`` (control reset in mid-traffic),
        and sign-off timing of the AXI4-Lite ports against ``clk_axi``
-     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b).
-       Sign-off timing is not run yet.
+     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b),
+       and the sign-off slack, sdc and constrained checks pass (clone-9,
+       whole run)
    * - 6
      - The victim order took an invalid way before the way holding the same
        page. A late miss that starts a second walk for a page already present,
@@ -101,8 +102,8 @@ First review
      - ``test=duplicate``: a second walk to a page already in its set, then
        every page of the full set must hit. The Murphi message model also
        covers it.
-     - passes, ``test=duplicate`` (bench, commit c42f22b). The Murphi model
-       is not run yet.
+     - passes, ``test=duplicate`` (bench, commit c42f22b), and the message
+       model finds no error (``make model``)
    * - 7
      - Halving the predictor counters leaves every distance below 4 for good,
        so a downward sweep after an upward one is never prefetched again.
@@ -160,10 +161,11 @@ First review
 
 Not proved but noted: the insertion delay to the far banks was estimated at
 350 to 370 ps against 380 ps, and static IR drop could not be judged before
-the M7 and chip M8 pitches were set. Both now fail on clone-2: insertion
-459 ps at most (the project's insertion script), and IR drop 31% on VDD at
-the prefetch-buffer macros with the feeds at the chip's M8 crossings
-(sign-off's ir check). Both stand in ``signoff/pending``.
+the M7 and chip M8 pitches were set. Both failed on clone-2 (insertion
+459 ps, IR drop 31% on VDD at the prefetch-buffer macros) and both are met on
+clone-9: insertion 365 ps at most on the SS extraction (the project's
+insertion script), and IR drop 2.43% on VDD and 2.53% on VSS (sign-off's ir
+check). ``runs/clone6.rst`` and ``runs/clone9.rst`` give the changes.
 
 Second review
 =============
@@ -256,5 +258,6 @@ fixed in the RTL and in *Mayon-MMU specification*.
        cycles (4 ``clk_axi`` cycles).
      - ``test=resets`` and ``test=root`` at minimum length, and sign-off
        timing of ``axi_aresetn`` against ``clk_axi``
-     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b).
-       Sign-off timing is not run yet.
+     - passes, ``test=resets`` and ``test=root`` (bench, commit c42f22b),
+       and the sign-off slack, sdc and constrained checks pass (clone-9,
+       whole run)

@@ -130,49 +130,32 @@ then proves the ECO'd netlist equal to the patched RTL.
 Results
 =======
 
-Figures come from ``make eco-layout`` on the routed base database of the
-clone-4 run (commit 61d48c3), with the patched RTL of this page (the
-at-least tree into ``fill_first_q``), and from the runs named in the table.
+Figures come from ``make stepping-b`` (the ECO script and the equivalence
+check) on the routed base database of clone-9 (commit f8e15e6), with the
+patched RTL of this page (the at-least tree into ``fill_first_q``).
 
 ====================================  ==============================================================
 figure                                value
 ====================================  ==============================================================
-bench, ``make eco-bench``             design 14 of 14 items, bench 15 of 15 items pass
-fill priority, ``conflict`` run       112 cycles at threshold 1, 152 at 3
 endpoints that differ in simulation   241 before substitution, 2 after
 substitutions                         4 taken (``urgent_fill`` of each bank), 18 refused
-routed nets paired by proof           50,052 of 87,932
+routed nets paired by proof           51,507 of 89,281
 endpoints copied from the new cones   2 (``u_axi.rdata_q[4]``, ``rdata_q[5]``)
-cells added                           104 (3 scan flops, 76 copied, 25 repair buffers)
-cells resized, moved, removed         33, 11, 24
-farthest legalisation move            72.7 um (a read-back inverter in the AXI slave)
-nets rerouted                         255
+cells added                           114, of which 3 scan flops, 75 copied cells, 35 repair buffers
+cells resized, moved, removed         19, 23, 24
+farthest legalisation move            67.7 um
+nets rerouted                         282
+setup on extracted wires              +0.1 ps after the reroute, +10.4 ps after one cell is resized
+hold after the ECO                    worst +15.0 ps
 router violations                     0
-setup at SS after the ECO             WNS +23.0 ps, TNS 0
-hold after the ECO                    worst +9.6 ps
 ``make equivalence-eco``              EQUIVALENT
 ====================================  ==============================================================
 
-The sign-off items on the same database ran as ``signoff run
-signoff/mayon_mmu_b.toml -j 4 --only
-frozen,equiv,structure,slack,electrical,clocks --out build/signoff/b_part``
-and ``--only lvs,antenna --out build/signoff/b_part2``:
-
-====================  ======================================================================
-item                  result
-====================  ======================================================================
-structure             PASS, 7 of 7
-equiv                 PASS, 6 of 6 (scan_en held at 0)
-frozen                PASS, 6 of 6, with the three added flops under ``except``
-frozen figures        104 cells added, 24 removed, 27 resized, 11 moved, 390 nets rerouted
-slack                 PASS, 36 of 36
-electrical            PASS, 13 of 13, worst slew 281.9 ps at a hold buffer of the base
-clocks                PASS, 13 of 13, skew 76.8 ps, latency 417.1 ps at func SS
-lvs                   PASS, 7 of 7 (metal traced to the cells' pins, macros as LEF pins)
-antenna               not applicable, the kit has no antenna rules
-setup, worst          func SS +29.1 ps, TT +218.2 ps, FF +281.7 ps, shift SS +6,221 ps
-hold, worst           func SS +31.0 ps, TT +22.1 ps, FF +11.4 ps, shift FF +11.4 ps
-====================  ======================================================================
+The whole run of stepping B on clone-9's base (``signoff run
+signoff/mayon_mmu_b.toml -j 4``) passed lock, size, structure, design,
+crossings, coverage and frozen (6 of 6, with the three added flops under
+``except``), and then ran out of memory, because it ran beside the base's
+whole run. It has not been run again on this base.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.
@@ -194,7 +177,7 @@ pulled the last stages of the tree to x = 211 um, so the path ran from the
 walkers (x about 350 um) there and back to the arbiter at 339 um. Another 18
 endpoints of port 1 missed by up to 38.2 ps behind buffers added on a routed
 net into an ``urgent_fill`` gate. The final run reads, on extracted
-wires at SS:
+wires at SS on the clone-4 base:
 
 ::
 
@@ -214,26 +197,19 @@ session on the ECO's ``final.odb``, extracted as in the script.
 Not run or not met
 ==================
 
-- The base layout moved on to clone-6 (commit 5e6a219), which differs from
-  clone-4 only in the power grid over the register files. The ECO has not
-  been run again on it.
-- The sign-off items drc and routing were not run on this layout, because
-  each takes about 70 minutes on the base and the time available after the
-  timing items did not allow it. placement, grid, macros, ir, power, gatesim,
-  rtl, crossings, corners, parasitics, sdc, constrained and exceptions were
-  not run either.
+- Stepping B has no complete whole sign-off run. The items that its run on
+  clone-9's base reached are listed under Results.
 - The clock-tree item of ``frozen`` needs the three added flops under
   ``except``, because the plan freezes the tree and the ECO adds sinks to it.
   The sign-off configuration names them with the reason.
 - Legalisation with every routed cell locked still moves some new cells far
-  from their anchors when no site is free nearby (72.7 um for one read-back
-  inverter, whose path has 349 ps of slack). The script reports the farthest
-  move but does not act on it.
-- The local proofs pair 50,052 of 87,932 routed nets. Placement and repair
-  rebuilt the base's logic after synthesis, so 7,943 endpoints are alike in
+  from their anchors when no site is free nearby (67.7 um on clone-9's base).
+  The script reports the farthest move but does not act on it.
+- The local proofs pair 51,507 of 89,281 routed nets. Placement and repair
+  rebuilt the base's logic after synthesis, so 7,978 endpoints are alike in
   simulation but not proved by the script. They are left unchanged, and only
   the equivalence checker proves them.
-- The sign-off items design and bench ran on the patched RTL, not on a
+- The sign-off items design and bench run on the patched RTL, not on a
   simulation of the ECO'd netlist. The at-least tree was compared with the
   count over all 65,536 pending patterns at every threshold in a separate
   simulation, which is not part of the bench.

@@ -41,13 +41,11 @@ Budgets and margins
 
 - Port budgets count from the mean clock arrival at the registers: 380 ps at
   the lookup ports, 430 ps at the L2 port, 950 ps against ``clk_axi`` at
-  AXI4-Lite. Port registers lie within 13 ps of the mean arrival on ``clk``
-  and 27 ps on ``clk_axi`` (clone-6).
-- Insertion delay is about 419 ps on average and 453 ps at most for ``clk``,
-  and 412 ps at most for ``clk_axi`` (clone-6, estimated parasitics). The
-  ``clk`` figure is over the 380 ps the neighbours were balanced to, and the
-  integration's tree must absorb that difference until the block meets its
-  target.
+  AXI4-Lite. Port registers lie within 8 ps (lookup) and 11 ps (L2) of the
+  mean arrival on ``clk``, and 16 ps on ``clk_axi`` (clone-9, SS extraction).
+- Insertion delay is about 350 ps on average and 365 ps at most for ``clk``,
+  and 355 ps at most for ``clk_axi`` (clone-9, SS extraction without OCV
+  derate), within the 380 ps and 450 ps that the neighbours are balanced to.
 - The block's IR analysis assumes chip M8 straps every 40 um per net, VSS at
   y = 10 + 40k um and VDD at 30 + 40k um from the south edge
   (``signoff/mayon_mmu.power.toml``). Another offset changes the feed points.

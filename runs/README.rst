@@ -133,7 +133,28 @@ named in the last column.
      - 0
      - 46,601 um2, 65%
      - `clone6.rst`_
+   * - clone-9
+     - f8e15e6, 16 walkers
+     - GDS, whole sign-off run
+     - +11.5
+     - 0
+     - +15.4
+     - 7,220 tracks, no edge short
+     - 0
+     - 46,439 um2, 64%
+     - `clone9.rst`_
+   * - clone-10
+     - cdf5bf8, 16 walkers
+     - GDS, whole sign-off run
+     - +11.5
+     - 0
+     - +15.4
+     - 7,220 tracks, no edge short
+     - 0
+     - 46,439 um2, 64%
+     - `clone9.rst`_
 
+.. _clone9.rst: clone9.rst
 .. _clone6.rst: clone6.rst
 .. _walkers.rst: walkers.rst
 .. _resets.rst: resets.rst

@@ -1,0 +1,24 @@
+name,figure,value
+mayon_mmu,bench_cycles,18966
+mayon_mmu,bench_fill_slots_lost,109
+mayon_mmu,bench_fills_written,580
+mayon_mmu,bench_hit_latency_cycles,5
+mayon_mmu,bench_hit_lookups_per_cycle,2
+mayon_mmu,bench_lookup_slots_per_fill,0.156
+mayon_mmu,bench_prefetch_hits_after_predictor_reset,56
+mayon_mmu,bench_prefetch_hits_downward_first_8_lines,9
+mayon_mmu,bench_prefetch_hits_downward_last_8_lines,34
+mayon_mmu,bench_prefetch_hits_upward,280
+mayon_mmu,bench_prefetch_hits_upward_after_training,9
+mayon_mmu,cell_area_um2,15919.9
+mayon_mmu,core_area_um2,72241.3
+mayon_mmu,die_area_um2,73811.2
+mayon_mmu,excepted_endpoints,0
+mayon_mmu,exceptions,4
+mayon_mmu,hold_slack_ns,0.010967
+mayon_mmu,period_ns,0.952
+mayon_mmu,power_mw,196.265
+mayon_mmu,setup_slack_ns,0.025717
+mayon_mmu,synth_cells,78295
+mayon_mmu,timed_endpoints,80628
+mayon_mmu,wire_length_um,1.60561e+06
