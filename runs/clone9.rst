@@ -180,3 +180,19 @@ check                     result
 
 The port registers lie 8 ps (lookup), 11 ps (L2) and 16 ps (AXI4-Lite) from
 the mean arrival of their clock.
+
+Clone-10
+========
+
+Clone-10 is the layout of commit cdf5bf8, built in the same checkout from the
+fix stage on. Its first whole run (``--out build/signoff/clone10``) passed
+lock, size, structure, design, crossings, equiv, bench, lvs, placement, grid,
+rtl, coverage, parasitics, slack (36 of 36), corners, power and macros, and
+its electrical check failed only on the pending row of the slew pin::
+
+  FAIL  electrical   13 of 14 items passed, 2428 s
+        fail pending/slew/*: nothing fails under the pending row
+        mayon_mmu:electrical:slew/*: remove the row
+
+The row was removed (commit 9bba1b7), and that run was stopped to start the
+whole run again on the same layout.
