@@ -200,7 +200,8 @@ whole run again on the same layout.
 The second whole run on clone-10 (same command, commit 9bba1b7, started at
 08:25) had passed lock, size, design, structure, placement, crossings,
 coverage, lvs, equiv, grid, rtl, bench, macros, power, electrical (every slew
-item), parasitics, slack, corners, ir and gatesim when this record was
-written, and no item had failed. Clocks, sdc, constrained, exceptions, drc,
-mutants, routing and record had not ended, so the run has no verdict here
+item), parasitics, slack, corners, ir, gatesim, exceptions, clocks,
+constrained, sdc and routing when this record was written, and no item had
+failed. Drc (127 of 159 windows), mutants and record had not ended, so the
+run has no verdict here
 and ``runs/signoff.csv`` still holds clone-9's figures.
