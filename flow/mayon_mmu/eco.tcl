@@ -334,7 +334,11 @@ foreach item $eco_registers {
   if {$sibling eq "NULL"} {
     error "no scanned register shares the clock of $name"
   }
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
+  # The database keeps a register's bit index escaped, as it reads the base's netlist: a name
+  # with bare brackets is read back from the extraction as another instance, and its nets then
+  # have no parasitics.
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] \
+    [regsub -all {([][])} $name {\\\1}]]
   [$flop findITerm CLK] connect [[$sibling findITerm CLK] getNet]
   # The scan-enable tree is held against repair, which also bars new pins on its nets: the
   # hold is lifted for the connection and set again.
