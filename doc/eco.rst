@@ -131,8 +131,9 @@ Results
 =======
 
 Figures come from ``make stepping-b`` (the ECO script and the equivalence
-check) on the routed base database of clone-9 (commit f8e15e6), with the
-patched RTL of this page (the at-least tree into ``fill_first_q``).
+check) on the routed base database of clone-10 (commit cdf5bf8's layout, at
+commit 5a5802d), with the patched RTL of this page (the at-least tree into
+``fill_first_q``). The clone-9 base gave the same figures.
 
 ====================================  ==============================================================
 figure                                value
@@ -155,7 +156,15 @@ The whole run of stepping B on clone-9's base (``signoff run
 signoff/mayon_mmu_b.toml -j 4``) passed lock, size, structure, design,
 crossings, coverage and frozen (6 of 6, with the three added flops under
 ``except``), and then ran out of memory, because it ran beside the base's
-whole run. It has not been run again on this base.
+whole run.
+
+The first whole run on clone-10's base passed 17 items and failed
+parasitics: the 7 nets of the two ``fill_threshold`` flops had no parasitics
+in sign-off timing, because the script created the flops with bare brackets
+in their names, which the database keeps escaped for registers read from a
+netlist. Commit 5a5802d creates them escaped; the netlist and the figures
+above did not change. The whole run on the corrected database had not ended
+when this was written (``runs/clone10.rst``), so stepping B is not signed off.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.
@@ -197,13 +206,13 @@ session on the ECO's ``final.odb``, extracted as in the script.
 Not run or not met
 ==================
 
-- Stepping B has no complete whole sign-off run. The items that its run on
-  clone-9's base reached are listed under Results.
+- Stepping B has no complete whole sign-off run. The items that its runs on
+  the clone-9 and clone-10 bases reached are listed under Results.
 - The clock-tree item of ``frozen`` needs the three added flops under
   ``except``, because the plan freezes the tree and the ECO adds sinks to it.
   The sign-off configuration names them with the reason.
 - Legalisation with every routed cell locked still moves some new cells far
-  from their anchors when no site is free nearby (67.7 um on clone-9's base).
+  from their anchors when no site is free nearby (67.7 um on the clone-9 and clone-10 bases).
   The script reports the farthest move but does not act on it.
 - The local proofs pair 51,507 of 89,281 routed nets. Placement and repair
   rebuilt the base's logic after synthesis, so 7,978 endpoints are alike in

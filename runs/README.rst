@@ -145,15 +145,16 @@ named in the last column.
      - `clone9.rst`_
    * - clone-10
      - cdf5bf8, 16 walkers
-     - GDS, whole sign-off run
+     - GDS, whole sign-off run: SIGNOFF PASS (at df4e0d1)
      - +11.5
      - 0
      - +15.4
      - 7,220 tracks, no edge short
      - 0
      - 46,439 um2, 64%
-     - `clone9.rst`_
+     - `clone9.rst`_, `clone10.rst`_
 
+.. _clone10.rst: clone10.rst
 .. _clone9.rst: clone9.rst
 .. _clone6.rst: clone6.rst
 .. _walkers.rst: walkers.rst

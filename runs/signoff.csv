@@ -21,4 +21,4 @@ mayon_mmu,power_mw,196.265
 mayon_mmu,setup_slack_ns,0.025717
 mayon_mmu,synth_cells,78295
 mayon_mmu,timed_endpoints,80628
-mayon_mmu,wire_length_um,1.60561e+06
+mayon_mmu,wire_length_um,1.60562e+06

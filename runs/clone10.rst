@@ -1,0 +1,138 @@
+=====================================================
+clone-10: clean rebuild and whole sign-off runs
+=====================================================
+
+Clone-10 is the layout of commit cdf5bf8 (the fix stage's slew and load
+repair). The runs on this page were made at commit df4e0d1, whose layout
+inputs are those of cdf5bf8.
+
+Clean rebuild
+=============
+
+A fresh clone of commit df4e0d1, with an empty build folder, ran ``make
+synth``, ``make finish`` and ``make handoff`` (4 threads of the router).
+Synthesis took 30 s, synthesis to the final database 21 minutes, and the
+hand-off views another 6 minutes. Its results were compared with those of
+the checkout that gave clone-10:
+
+==============================  ==================================================
+file                            result
+==============================  ==================================================
+synthesized netlist             same SHA-256
+``final.v``, ``final.def``      same SHA-256
+``final.odb``                   same SHA-256
+``final.gds``                   same records; only the dates in BGNLIB and BGNSTR differ
+==============================  ==================================================
+
+The own checks were run in that clone on its own layout:
+
+========================  ===========================================================
+check                     result
+========================  ===========================================================
+``make check-floorplan``  PASS, 61.9% placed, aspect 5.00, 0 cells in halos, 16 chains of 1,083 to 1,084
+``make check-vt``         PASS, SLVT 9,870 of 106,002 cells, 9.3%
+``make check-scan``       PASS, 16 chains, 17,338 of 17,338 flops shifted and compared
+``make xcheck``           PASS, 400 cycles, 34 lookups accepted
+``make checks-selftest``  PASS, each check failed its bad input
+========================  ===========================================================
+
+``make signoff`` itself, which chains these steps with both whole runs, was
+not run in one piece: its two whole runs were made in the checkout of
+clone-10 (below), since two whole runs in one clone would have taken longer
+than the session left.
+
+Whole run of the base
+=====================
+
+``signoff run signoff/mayon_mmu.toml -j 4 --record`` in the checkout of
+clone-10 at commit df4e0d1, started at 13:56 and ended after 9,412 s. For
+about half of that time the stepping-B runs below ran beside it. Excerpt of
+its report::
+
+  PASS  lock         2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS mayon_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, from the same run (``build/signoff/mayon_mmu/report.json``; the
+recorded ones are in ``runs/signoff.csv``):
+
+==============================  =============================================================
+figure                          value
+==============================  =============================================================
+setup, func                     +25.7 ps at SS, +199.6 ps at TT, +274.1 ps at FF
+hold, func                      +36.4 ps at SS, +25.4 ps at TT, +11.0 ps at FF
+setup, shift                    +6,289 ps at SS
+hold, shift                     +11.0 ps at FF
+worst slew                      301.1 ps at SS (``hold33897/Y``), limit 320 ps
+worst load                      12.7 fF, limit 23.0 fF
+static IR drop                  2.43% on VDD, 2.53% on VSS, at 216 and 215 source points
+power                           196.3 mW
+lvs                             0 shorts, 0 of 112,374 nets open
+drc                             0 violations in 159 of the die's 793 windows; 94,979 markers
+                                in 13 rules that stock blocks break too are not judged
+mutants                         28 of 30 caught (all), 18 of 20 (control)
+timed endpoints                 80,628
+==============================  =============================================================
+
+Paths that end at the TLB and prefetch-buffer macros, and the power and IR
+drop of those macros, rest on their typical-only views and are estimates.
+
+Surviving mutants
+-----------------
+
+The mutants item passes its bars (at least 85% and 70%), but four mutants of
+the fixed draw survive the bench, and no test catches them yet:
+
+- 11 (all): in ``rtl/walker_arbiter.sv`` line 36, bit 7 of ``grant`` stuck at 0
+  in ``grant_below`` of the second drain arbiter of the walk table;
+- 20 (all): in ``rtl/lookup_unit.sv`` line 369, ``north_rst_n`` inverted for
+  ``ev_parity_q``, so the parity event is never counted;
+- 104 (control): in ``rtl/page_walker.sv`` line 394, ``state_q == DECODE``
+  stuck at 0 in the logic of ``leaf_read_q`` of walker 6;
+- 108 (control): in ``rtl/miss_queue.sv`` line 203, ``centre_rst_n`` inverted
+  in the reset of ``head_q[1]``.
+
+Each needs a bench run that looks at the signal: the parity event counter
+after an injected parity fault, a drain with walkers 7 and above busy in the
+second group, and the queue head and leaf read after a reset in the middle of
+traffic.
+
+Stepping B
+==========
+
+The first whole run of stepping B (``signoff run signoff/mayon_mmu_b.toml -j
+4``, on the ECO database that ``make stepping-b`` made on clone-10's base)
+passed lock, size, structure, design, bench, placement, crossings, coverage,
+equiv, frozen, lvs, grid, electrical, slack, corners, macros and rtl, and
+failed parasitics::
+
+  FAIL  parasitics   0 of 3 items passed, 3372 s
+        fail SS: 7 of 111634 loaded nets have no or partial parasitics (unrouted or open?):
+        _017142_, clknet_leaf_3__022497_, eco_net_003620, eco_net_003621, eco_net_059515 and 2 more
+
+The seven nets are those of the two ``fill_threshold`` flops that the ECO
+adds: their D and QN nets, the scan link into the first, the ``clk_axi`` leaf
+and the scan-enable leaf. The extraction holds them whole, and timing read
+the flops back as instances that were not in the database (STA-1650, 92
+lines at SS). Registers read from the base's netlist keep their bit index
+escaped in the database (``u_axi.clear_index\[0\]$_DFFE_PP_``), while the ECO
+script had created ``u_axi.fill_threshold[0]$_DFFE_PP_`` with bare brackets.
+Commit 5a5802d creates them escaped. ``make stepping-b`` again gave the same
+netlist byte for byte, the same ECO figures (114 added, 23 moved, 19 resized,
+0 router violations) and EQUIVALENT. A run of ``--only parasitics,frozen``
+(``--out build/signoff/b_probe``) on the new database checked that the
+clock-tree exception still names the flops.
+
+Insertion delay on clone-10
+===========================
+
+``make check-insertion`` on the SS extraction of the base's whole run::
+
+  insertion: PASS clk 17225 pins max 365 ps (limit 380), mean 350, skew 87;
+  clk_axi 141 pins max 355 ps (limit 450), mean 339, skew 19; port registers
+  from the mean: lookup 8 ps, l2 11 ps, axi 16 ps
