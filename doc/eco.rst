@@ -163,8 +163,10 @@ parasitics: the 7 nets of the two ``fill_threshold`` flops had no parasitics
 in sign-off timing, because the script created the flops with bare brackets
 in their names, which the database keeps escaped for registers read from a
 netlist. Commit 5a5802d creates them escaped; the netlist and the figures
-above did not change. The whole run on the corrected database had not ended
-when this was written (``runs/clone10.rst``), so stepping B is not signed off.
+above did not change. The whole run on the corrected database passed 16
+items, parasitics (3 of 3) and slack (36 of 36, setup +23.1 ps at SS, hold
++10.7 ps at FF) among them, with none failed, and was stopped before it ended
+(``runs/clone10.rst``), so stepping B is not signed off.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.

@@ -136,3 +136,15 @@ Insertion delay on clone-10
   insertion: PASS clk 17225 pins max 365 ps (limit 380), mean 350, skew 87;
   clk_axi 141 pins max 355 ps (limit 450), mean 339, skew 19; port registers
   from the mean: lookup 8 ps, l2 11 ps, axi 16 ps
+
+The second whole run of stepping B, on the corrected database (same
+command, started at 16:27), had passed lock, size, structure, design,
+placement, crossings, frozen, equiv, bench, lvs, grid, coverage, electrical,
+parasitics (3 of 3), slack (36 of 36) and corners, with none failed, when it
+was stopped unfinished. Macros, rtl, gatesim, ir, exceptions, clocks,
+constrained, sdc, routing, drc and mutants had not ended, so stepping B has
+no verdict. Its timing table (``timing/*/*/sta.tsv`` of that run) gives the
+worst setup slack as +23.1 ps at SS, at the enable of a bank's request clock
+gate, and the worst hold slack as +10.7 ps at FF, in both modes.
+``signoff/pending`` no longer holds the parasitics row, since nothing fails
+under it.
