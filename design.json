@@ -67,7 +67,7 @@
    "+test=root +seed=5",
    "+test=core_reset +seed=6",
    "+test=resets +seed=7",
-   "+test=faults +seed=8",
+   "+test=faults +seed=8 +ram_flip_ns=1500 +ram_flip_path=u_tlb +ram_flip_entry_bit=36",
    "+test=predictor +seed=9",
    "+test=flush +seed=10 +l2_buffers=8",
    "+test=duplicate +seed=11",

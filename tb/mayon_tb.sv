@@ -1160,6 +1160,9 @@ module mayon_tb;
     strict_answer[{asid, vpn}] = tables.translate(root_a, vpn, tables.epoch);
   endfunction
 
+  // set while the TLB macros hold injected upsets (test parity)
+  bit parity_injected = 0;
+
   // The counters must add up once the MMU is idle: every lookup is a TLB
   // hit, a prefetch hit or a miss, and every miss starts a walk or merges.
   task automatic check_counters(string what);
@@ -1184,8 +1187,11 @@ module mayon_tb;
     if (counts[COUNT_WC_HITS] > 2 * counts[COUNT_WALKS])
       fail($sformatf("%s: walk-cache hits %0d exceed two per walk (%0d walks)", what,
                      counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
-    if (counts[COUNT_PARITY] != 0)
+    if (counts[COUNT_PARITY] != 0 && !parity_injected)
       fail($sformatf("%s: %0d parity errors without injection", what, counts[COUNT_PARITY]));
+    if (counts[COUNT_PARITY] > counts[COUNT_LOOKUPS])
+      fail($sformatf("%s: %0d parity errors in %0d lookups", what, counts[COUNT_PARITY],
+                     counts[COUNT_LOOKUPS]));
     note($sformatf("%s counters: lookups %0d tlb %0d pb %0d miss %0d merge %0d walk %0d wc %0d l2 %0d tlbfill %0d pbfill %0d backlog %0d",
                    what, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
                    counts[6], counts[7], counts[8], counts[9], counts[11]));
@@ -2681,6 +2687,80 @@ module mayon_tb;
     check_counters("random");
   endtask
 
+  // PARITY UPSETS
+  // The first part of the faults run. Its plusargs +ram_flip_ns, +ram_flip_path=u_tlb and
+  // +ram_flip_entry_bit=36 make the TLB macros' model invert the tag parity bit of every
+  // entry at that time (Mayon-MMU specification, TLB entry). Every way then fails its parity check until it is written
+  // again. A failing way does not hit and counts as a parity error, the counter counts a
+  // lookup that saw any failing way, tag match not required (Mayon-MMU interface, Event
+  // counters), and the fill replaces the lowest parity-failed way.
+  task automatic test_parity();
+    localparam int PAGES = 64;
+    real flip_ns;
+    logic [35:0] pages [$];
+    logic [31:0] counts [12];
+
+    if (!$value$plusargs("ram_flip_ns=%f", flip_ns)) begin
+      fail("parity: no +ram_flip_ns, so no upset would be injected");
+      return;
+    end
+    // 64 pages in 64 different sets, one in way 0 of each
+    build_common();
+    bring_up(root_a, 0);
+    for (int i = 0; i < PAGES; i++)
+      pages.push_back(HOT_BASE + 36'(i));
+    warm(pages);
+    if ($realtime >= flip_ns) begin
+      fail($sformatf("parity: the warm-up ended at %0.1f ns, after the upset at %0.1f ns", $realtime, flip_ns));
+      return;
+    end
+    while ($realtime < flip_ns)
+      @(posedge clk);
+    wait_cycles(4);
+    parity_injected = 1;
+    clear_counters();
+
+    // one page at a time: all four ways of its set fail, so each lookup misses and counts
+    // one parity error, and its walk rewrites way 0
+    foreach (pages[i])
+      probe(i % 2, pages[i]);
+    wait_idle("parity upset");
+    read_counters(counts);
+    if (counts[COUNT_MISSES] != PAGES || counts[COUNT_TLB_HITS] != 0 || counts[COUNT_PARITY] != PAGES ||
+        counts[COUNT_WALKS] != PAGES)
+      fail($sformatf("parity upset: %0d misses, %0d TLB hits, %0d parity errors and %0d walks, expected %0d, 0, %0d and %0d",
+                     counts[COUNT_MISSES], counts[COUNT_TLB_HITS], counts[COUNT_PARITY], counts[COUNT_WALKS],
+                     PAGES, PAGES, PAGES));
+    check_counters("parity upset");
+
+    // again, both ports at once: each page hits in its rewritten way and still counts the
+    // three failing ways of its set
+    clear_counters();
+    foreach (pages[i])
+      lookup(i % 2, pages[i]);
+    wait_idle("parity after refill");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != PAGES || counts[COUNT_MISSES] != 0 || counts[COUNT_PARITY] != PAGES)
+      fail($sformatf("parity after refill: %0d TLB hits, %0d misses and %0d parity errors, expected %0d, 0 and %0d",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY], PAGES, PAGES));
+    check_counters("parity after refill");
+
+    // a core reset sweeps every row, so the upsets are gone and the counters start at zero
+    core_reset(MIN_RESET);
+    wait_init_done();
+    parity_injected = 0;
+    axi_expect(REG_COUNTER + 4 * COUNT_PARITY, 32'h0, 32'hFFFF_FFFF, "parity errors after core reset");
+    write_root(root_a);
+    foreach (pages[i])
+      lookup(i % 2, pages[i]);
+    wait_idle("parity after core reset");
+    read_counters(counts);
+    if (counts[COUNT_MISSES] != PAGES || counts[COUNT_PARITY] != 0)
+      fail($sformatf("parity after core reset: %0d misses and %0d parity errors, expected %0d and 0",
+                     counts[COUNT_MISSES], counts[COUNT_PARITY], PAGES));
+    check_counters("parity after core reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2689,7 +2769,10 @@ module mayon_tb;
       "root": test_root();
       "core_reset": test_core_reset();
       "resets": test_resets();
-      "faults": test_faults();
+      "faults": begin
+        test_parity();
+        test_faults();
+      end
       "predictor": test_predictor();
       "flush": test_flush();
       "duplicate": test_duplicate();
