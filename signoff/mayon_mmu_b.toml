@@ -1,4 +1,5 @@
-include = "signoff/mayon_mmu.limits.toml"
+# The ECO changes no strap of the base, so its supply feed points serve stepping B too.
+include = ["signoff/mayon_mmu.limits.toml", "signoff/mayon_mmu.power.toml"]
 name = "mayon_mmu_b"
 design = "designs/mayon_mmu_b.json"
 patience = 3
