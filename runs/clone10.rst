@@ -85,8 +85,8 @@ drop of those macros, rest on their typical-only views and are estimates.
 Surviving mutants
 -----------------
 
-The mutants item passes its bars (at least 85% and 70%), but four mutants of
-the fixed draw survive the bench, and no test catches them yet:
+The mutants item of that run passes its bars (at least 85% and 70%), but four
+mutants of the fixed draw survived the bench:
 
 - 11 (all): in ``rtl/walker_arbiter.sv`` line 36, bit 7 of ``grant`` stuck at 0
   in ``grant_below`` of the second drain arbiter of the walk table;
@@ -97,10 +97,64 @@ the fixed draw survive the bench, and no test catches them yet:
 - 108 (control): in ``rtl/miss_queue.sv`` line 203, ``centre_rst_n`` inverted
   in the reset of ``head_q[1]``.
 
-Each needs a bench run that looks at the signal: the parity event counter
-after an injected parity fault, a drain with walkers 7 and above busy in the
-second group, and the queue head and leaf read after a reset in the middle of
-traffic.
+Commit e12dba0 answers 20 with a better test. No run had raised the parity
+counter, since the TLB macros never held a bad entry. The SRAM model now
+takes ``+ram_flip_ns``, ``+ram_flip_path`` and ``+ram_flip_entry_bit`` and
+then inverts one bit of both 128-bit words of every row of the matching
+instances, at its first edge after that time; without them it is a plain
+SRAM. The faults run gives them and starts with the parity part: 64 pages
+warmed into 64 sets, the tag parity bit of every TLB entry inverted, then
+exact counts of 64 misses and 64 parity errors, 64 hits that still count the
+three failing ways of each set, and none after a core reset's sweep. The run
+fails when the plusargs are missing (seen on a run without them) or when the
+warm-up ends after the upset (seen with the upset at 500 ns). The bench keeps
+its 12 runs, the design check's limit, which a first try with two more runs
+broke.
+
+The function group was then run again on the same layout, in a checkout of
+e12dba0 with its own build folder: ``signoff run signoff/mayon_mmu.toml -j 4
+--only lock,design,bench,coverage,mutants --out build/signoff/function``, 930
+s, ended SIGNOFF PARTIAL with all 5 checks passed::
+
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+        90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+In the same checkout, with clone-10's synthesized and final netlists linked
+into its build folder, ``signoff run signoff/mayon_mmu.toml -j 4 --only
+gatesim --out build/signoff/gatesim`` passed 24 of 24 items in 1,408 s, so
+the upset works in both netlists. The base's whole run above predates the
+bench change. Of its other checks only power reads the bench, through the
+workload run, which the change leaves as it was.
+
+The three that survive, and why no test is written for them. These are
+readings of the RTL, not proofs; the sign-off command's own proof did not
+decide them within its time:
+
+- 104 changes nothing that can be seen. The mutated condition belongs to the
+  branch for level 1, which sets ``mid_read_q`` and leaves ``leaf_read_q`` as it
+  is. With the condition at 0, the branch after it is tried, and that one needs
+  ``level_q == 2``, so it is false whenever the mutated one would have been true.
+  ``leaf_read_q`` gets the same next value in every cycle.
+- 108 leaves ``head_q[1]`` unreset, so after a reset it holds a stale request
+  while its queue entry is invalid. The head registers are read in four places.
+  ``head_valid[1]`` gates the second head's accept, its walker target and its
+  merge and walk events. The key and slot registers of free walkers load it in
+  every cycle, and the walk table compares a key only while its walker is busy
+  and reads a slot only while it is valid. A pop moves it into ``head_q[0]``
+  only when that entry is invalid too. Every entry that becomes valid is
+  written, and the head register under the pointer loads the pushed request in
+  that same cycle, so in each cycle the two designs hold the same head while
+  the entry is valid.
+- 11 changes only the order in which the walk table sends walk answers of
+  several walkers to port 1: after a grant to walker 7, the round-robin pointer
+  starts again from walker 0, not from walker 8. The answers, their values and
+  their number stay the same. The specification does not fix the drain order,
+  so the bench, written from it, does not check it. A cycle-exact comparison of
+  port traces (``make trace-compare``) would show the mutant, but that is not a
+  bench run. This is a weakness of the bench.
 
 Stepping B
 ==========
