@@ -166,7 +166,20 @@ netlist. Commit 5a5802d creates them escaped; the netlist and the figures
 above did not change. The whole run on the corrected database passed 16
 items, parasitics (3 of 3) and slack (36 of 36, setup +23.1 ps at SS, hold
 +10.7 ps at FF) among them, with none failed, and was stopped before it ended
-(``runs/clone10.rst``), so stepping B is not signed off.
+(``runs/clone10.rst``).
+
+The next whole run (at commit e2bc128, on the same database rebuilt by ``make
+stepping-b`` with the same SHA-256) was stopped after ir failed at 27.2% and
+30.5% drop, because the configuration of stepping B fed the grid at the M7
+pin shapes: it did not include the base's feed points
+(``signoff/mayon_mmu.power.toml``). Commit 60960d4 includes them, since the
+ECO changes no strap. The whole run after that (started 20:19, 9,539 s)
+passed 29 checks and failed only record, because stepping B has no row in
+``runs/signoff.csv`` yet and the run was not made with ``--record``. Setup
++23.1 ps at SS, hold +10.7 ps at FF, IR drop 2.43% on VDD and 2.52% on VSS,
+power 195.6 mW, worst slew 301.1 ps, mutants 29 of 30 and 18 of 20. Stepping
+B is not signed off until a whole run with ``--record`` passes;
+``signoff/pending`` holds the row.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.

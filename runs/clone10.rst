@@ -202,3 +202,89 @@ worst setup slack as +23.1 ps at SS, at the enable of a bank's request clock
 gate, and the worst hold slack as +10.7 ps at FF, in both modes.
 ``signoff/pending`` no longer holds the parasitics row, since nothing fails
 under it.
+
+Third and fourth whole runs of stepping B
+-----------------------------------------
+
+After commit e12dba0 changed the bench, ``make stepping-b`` rebuilt the patched
+sources, the ECO and its equivalence proof (EQUIVALENT). The ECO'd netlist,
+``final.v``, ``final.def`` and ``final.odb`` came out with the same SHA-256 as
+before.
+
+The third whole run (``signoff run signoff/mayon_mmu_b.toml -j 4``) failed ir::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 27.16 % (at most 3), 190 mV at u_lookup.u_bank_1.u_pb_data.u_macro (160.348, 40.704)
+        fail drop/VSS: 30.468 % (at most 3), 213 mV at u_lookup.u_bank_3.u_pb_tag.u_macro (556.06, 79.2)
+        note: static, with ideal supplies: VDD over its 59 pin shapes on M7; VSS over its 61 pin shapes on M7
+
+Stepping B's configuration included the limits but not the base's feed points
+at the M8 crossings (``signoff/mayon_mmu.power.toml``), so the grid was fed at
+its pin shapes. Commit 60960d4 includes them, since the ECO changes no strap.
+That run was stopped after ir; every other check that it had finished passed.
+A run of ``--only power,ir --out build/signoff/b_ir`` on the corrected
+configuration then passed both: 2.43% on VDD and 2.52% on VSS at 216 and 215
+points, 195.6 mW.
+
+The fourth whole run, the same command at commit e2bc128, started at 20:19
+and ended after 9,539 s (its log, with the time of each check removed)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed
+  PASS  size         2 of 2 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  power        3 of 3 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL mayon_mmu_b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but record passed. Record failed because ``runs/signoff.csv``
+has no row for stepping B, and this run was not made with ``--record``, so
+stepping B is **not signed off**. ``signoff/pending`` lists the miss. The next
+step is one whole run with ``--record``, with its row committed. The run's
+figures (``build/signoff/mayon_mmu_b/report.json``):
+
+==============================  =============================================================
+figure                          value
+==============================  =============================================================
+setup, func                     +23.1 ps (slack 36 of 36)
+hold                            +10.7 ps
+worst slew                      301.1 ps at SS (``hold33897/Y``), limit 320 ps
+static IR drop                  2.43% on VDD, 2.52% on VSS
+power                           195.6 mW
+lvs                             0 shorts, 0 of 112,467 nets open
+drc                             3 of 3, 159 of 793 windows; 95,129 markers in 13 rules not judged
+mutants                         29 of 30 caught (all), 18 of 20 (control); survivors 11, 104, 108
+timed endpoints                 80,640
+synthesized cells               78,018
+==============================  =============================================================
+
+Power and IR drop of the macros, and paths through them, rest on typical-only
+views and are estimates.
