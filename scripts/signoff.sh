@@ -41,7 +41,7 @@ step selftest make checks-selftest
 
 # STEPPING B
 step eco make stepping-b
-step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS"
+step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" --record
 
 echo "failed steps: ${names[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
