@@ -177,9 +177,13 @@ ECO changes no strap. The whole run after that (started 20:19, 9,539 s)
 passed 29 checks and failed only record, because stepping B has no row in
 ``runs/signoff.csv`` yet and the run was not made with ``--record``. Setup
 +23.1 ps at SS, hold +10.7 ps at FF, IR drop 2.43% on VDD and 2.52% on VSS,
-power 195.6 mW, worst slew 301.1 ps, mutants 29 of 30 and 18 of 20. Stepping
-B is not signed off until a whole run with ``--record`` passes;
-``signoff/pending`` holds the row.
+power 195.6 mW, worst slew 301.1 ps, mutants 29 of 30 and 18 of 20. The fifth run,
+with ``--record`` at commit 2153c9d, wrote B's figures to
+``runs/signoff.csv`` and failed record only because the pending row had
+nothing left failing under it. Commit 37356e1 committed the figures and
+removed the row. The sixth whole run, ``signoff run signoff/mayon_mmu_b.toml
+-j 4 --record`` at commit 8d398f7 (8,387 s), ended ``SIGNOFF PASS
+mayon_mmu_b: 29 passed`` with the same figures. Stepping B is signed off.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.

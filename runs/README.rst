@@ -153,6 +153,16 @@ named in the last column.
      - 0
      - 46,439 um2, 64%
      - `clone9.rst`_, `clone10.rst`_
+   * - clone-10 B
+     - eco/ patch on rtl-freeze, 16 walkers
+     - ECO on the routed base, whole sign-off run: SIGNOFF PASS (at 8d398f7)
+     - +10.4
+     - 0
+     - +15.0
+     - incremental, not reported
+     - 0
+     - 114 cells added
+     - `clone10.rst`_, doc/eco.rst
 
 .. _clone10.rst: clone10.rst
 .. _clone9.rst: clone9.rst

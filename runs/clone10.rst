@@ -288,3 +288,79 @@ synthesized cells               78,018
 
 Power and IR drop of the macros, and paths through them, rest on typical-only
 views and are estimates.
+
+Fifth and sixth whole runs of stepping B
+----------------------------------------
+
+The fifth whole run, ``signoff run signoff/mayon_mmu_b.toml -j 4 --record``
+at commit 2153c9d, ended after 9,374 s. It passed the same 29 checks as the
+fourth, wrote stepping B's 23 figures to ``runs/signoff.csv``, and failed
+record for one reason::
+
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row mayon_mmu_b:record: remove the row
+  SIGNOFF FAIL mayon_mmu_b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Commit 37356e1 commits those rows and empties ``signoff/pending``. The sixth
+whole run, the same command at commit 8d398f7, started at 02:54 and ended
+after 8,387 s. It rewrote the 23 figures with the same values, so
+``runs/signoff.csv`` did not change. Excerpt of its log, with the time of
+each check, the notes and the not-applicable lines of rebuilt, antenna, levels
+and faults removed::
+
+  PASS  lock         1 of 1 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        2 of 2 items passed
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mayon_mmu_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Stepping B is **signed off**. The figures of the sixth run
+(``build/signoff/mayon_mmu_b/report.json`` and its figures line) are the same
+as those of the fourth:
+
+==============================  =============================================================
+figure                          value
+==============================  =============================================================
+setup                           +23.1 ps (slack 36 of 36)
+hold                            +10.7 ps
+worst slew                      301.1 ps at SS (``hold33897/Y``), limit 320 ps
+worst load                      12.8 fF, limit 23.0 fF
+static IR drop                  2.43% on VDD, 2.52% on VSS, at 216 and 215 source points
+power                           195.6 mW
+lvs                             0 shorts, 0 of 112,467 nets open
+drc                             3 of 3, 159 of 793 windows; 95,129 markers in 13 rules not judged
+mutants                         29 of 30 caught (all), 18 of 20 (control); survivors 11, 104, 108
+timed endpoints                 80,640
+synthesized cells               78,018
+==============================  =============================================================
+
+Power and IR drop of the macros, and paths through them, rest on
+typical-only views and are estimates. The drc check ran the deck on the
+default draw of 159 windows and did not judge the 95,129 markers of the 13
+rules that stock blocks break too.
