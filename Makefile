@@ -39,7 +39,8 @@ signoff:
 	bash scripts/signoff.sh
 
 # PORT TRACES AGAINST THE FROZEN RTL
-TRACE_REVISION ?= rtl-freeze
+# The freeze commit, named by hash since a clone need not carry tags.
+TRACE_REVISION ?= 7221f8d8eaf6601b3b28b8a0654b15f815d4b391
 .PHONY: trace-compare
 trace-compare:
 	bash scripts/trace_compare.sh $(TRACE_REVISION)

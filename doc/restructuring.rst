@@ -4,7 +4,7 @@ Allocation-loop record
 
 The allocation loop must stay one cycle, and any restructuring of it must
 keep the bench's port traces identical, cycle for cycle, to those of the
-frozen RTL (tag ``rtl-freeze``). ``make trace-compare`` builds the bench
+frozen RTL (commit 7221f8d, the last commit that changed ``rtl/``). ``make trace-compare`` builds the bench
 with the RTL of a given revision and with the working tree, runs every bench
 run of ``design.json`` with ``+trace`` on both, and fails on any difference
 or on a run that does not finish.
@@ -27,4 +27,4 @@ removed from the new head logic, all 12 runs differed.
 After the freeze
 ================
 
-No restructuring of the allocation loop has been made since ``rtl-freeze``.
+No restructuring of the allocation loop has been made since commit 7221f8d.

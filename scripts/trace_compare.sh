@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-revision=${1:-rtl-freeze}
+revision=${1:-7221f8d8eaf6601b3b28b8a0654b15f815d4b391}
 work=${TRACE_WORK:-build/trace}
 threads=${THREADS:-4}
 limit=${TRACE_TIMEOUT:-1800}
