@@ -182,7 +182,7 @@ with ``--record`` at commit 2153c9d, wrote B's figures to
 ``runs/signoff.csv`` and failed record only because the pending row had
 nothing left failing under it. Commit 37356e1 committed the figures and
 removed the row. The sixth whole run, ``signoff run signoff/mayon_mmu_b.toml
--j 4 --record`` at commit 8d398f7 (8,387 s), ended ``SIGNOFF PASS
+-j 4 --record`` at commit 3eddf71 (8,387 s), ended ``SIGNOFF PASS
 mayon_mmu_b: 29 passed`` with the same figures. Stepping B is signed off.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because

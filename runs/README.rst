@@ -155,7 +155,7 @@ named in the last column.
      - `clone9.rst`_, `clone10.rst`_
    * - clone-10 B
      - eco/ patch on rtl-freeze, 16 walkers
-     - ECO on the routed base, whole sign-off run: SIGNOFF PASS (at 8d398f7)
+     - ECO on the routed base, whole sign-off run: SIGNOFF PASS (at 3eddf71)
      - +10.4
      - 0
      - +15.0

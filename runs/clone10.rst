@@ -302,7 +302,7 @@ record for one reason::
   SIGNOFF FAIL mayon_mmu_b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Commit 37356e1 commits those rows and empties ``signoff/pending``. The sixth
-whole run, the same command at commit 8d398f7, started at 02:54 and ended
+whole run, the same command at commit 3eddf71, started at 02:54 and ended
 after 8,387 s. It rewrote the 23 figures with the same values, so
 ``runs/signoff.csv`` did not change. Excerpt of its log, with the time of
 each check, the notes and the not-applicable lines of rebuilt, antenna, levels
