@@ -3,16 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 JOBS=${JOBS:-4}
+RECORD=${RECORD:-0}
 passed=0
 failed=0
 names=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
+count() {
+  local name=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name passed in $((SECONDS - start)) s"
   else
@@ -22,12 +20,51 @@ step() {
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  "$@"
+  count "$name" $? "$start"
+}
+
 # BASE REVISION
 step synthesis make synth
 step layout make finish
 step handoff make handoff
-# The base run renews runs/signoff.csv, which is committed after a change that moves it.
-step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" --record
+
+# STEPPING B
+step eco make stepping-b
+
+# WHOLE RUNS
+# Each whole run takes over two hours, so the two steppings run side by side, each with
+# its own output folder. By default both compare their figures with the committed
+# runs/signoff.csv. RECORD=1 renews it instead, one run after the other, so that the
+# file has one writer at a time.
+mkdir -p build/signoff
+base_log=build/signoff/mayon_mmu.log
+b_log=build/signoff/mayon_mmu_b.log
+if [ "$RECORD" = 1 ]; then
+  step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" --record
+  step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" --record
+else
+  start=$SECONDS
+  echo "=== signoff: signoff run signoff/mayon_mmu.toml -j $JOBS (log $base_log)"
+  signoff run signoff/mayon_mmu.toml -j "$JOBS" >"$base_log" 2>&1 &
+  base_pid=$!
+  echo "=== signoff-b: signoff run signoff/mayon_mmu_b.toml -j $JOBS (log $b_log)"
+  signoff run signoff/mayon_mmu_b.toml -j "$JOBS" >"$b_log" 2>&1 &
+  b_pid=$!
+  wait "$base_pid"
+  base_status=$?
+  tail -n 20 "$base_log"
+  count signoff "$base_status" "$start"
+  wait "$b_pid"
+  b_status=$?
+  tail -n 20 "$b_log"
+  count signoff-b "$b_status" "$start"
+fi
 
 # OWN CHECKS
 step floorplan make check-floorplan
@@ -38,10 +75,6 @@ step insertion make check-insertion ROUTED_SPEF="$PWD/build/signoff/mayon_mmu/pa
 step scan make check-scan
 step xcheck make xcheck
 step selftest make checks-selftest
-
-# STEPPING B
-step eco make stepping-b
-step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" --record
 
 echo "failed steps: ${names[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
