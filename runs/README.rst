@@ -163,7 +163,18 @@ named in the last column.
      - 0
      - 114 cells added
      - `clone10.rst`_, doc/eco.rst
+   * - clone-11
+     - cdf5bf8 layout at 157f336, 16 walkers
+     - ``make signoff`` from a fresh clone: both steppings SIGNOFF PASS
+     - +11.5
+     - 0
+     - +15.4
+     - 7,118 tracks, no edge short
+     - 0
+     - 46,439 um2, 64%
+     - `clone11.rst`_
 
+.. _clone11.rst: clone11.rst
 .. _clone10.rst: clone10.rst
 .. _clone9.rst: clone9.rst
 .. _clone6.rst: clone6.rst

@@ -38,7 +38,7 @@ step handoff make handoff
 step eco make stepping-b
 
 # WHOLE RUNS
-# Each whole run takes over two hours, so the two steppings run side by side, each with
+# Each whole run takes over an hour, so the two steppings run side by side, each with
 # its own output folder. By default both compare their figures with the committed
 # runs/signoff.csv. RECORD=1 renews it instead, one run after the other, so that the
 # file has one writer at a time.
