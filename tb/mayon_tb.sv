@@ -1402,6 +1402,7 @@ module mayon_tb;
     map_range(root_a, DIRECTED_BASE + 36'h3400, 512, 1);
     probe(1, DIRECTED_BASE + 36'h31F9);
     probe(1, DIRECTED_BASE + 36'h35FC);
+    urgent_fill_banks();
     walk_response_slot();
     fill_under_hits();
     write_ctrl(1, 1, 1);
@@ -2685,6 +2686,71 @@ module mayon_tb;
     stop_traffic();
     wait_idle("random");
     check_counters("random");
+  endtask
+
+  // URGENT FILLS IN BANKS 1 TO 3
+  // fill_under_hits for the other banks. Both ports hit bank b in every cycle, in
+  // the half that holds W's set, so W's fill read only gets the bank once it has
+  // waited 16 cycles (interface, A fill and a lookup in one set; specification, TLB
+  // fills). W's walker must then be free and its TLB fill counted FILL_LIMIT cycles
+  // after W's response, while the hits still run, and W must hit afterwards.
+  task automatic fill_under_hits_in(int bank);
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [31:0] status;
+    logic [31:0] fills;
+    logic [31:0] counts [12];
+    longint answered_at;
+    int hot_count;
+
+    page = DIRECTED_BASE + 36'h3440 + 36'(bank);
+    expect_exact(page);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + bank));
+    warm(hot);
+    clear_counters();
+    hot_count = 0;
+    for (int i = 0; i < 300; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      hot_count += 2;
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    answered_at = answer_cycle[{ASID_A, page}];
+    while (cycle < answered_at + FILL_LIMIT)
+      @(posedge clk);
+    read_status(status);
+    axi_read(REG_COUNTER + 4 * COUNT_TLB_FILLS, fills);
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail($sformatf("fill under hits in bank %0d: the hits ended before the walker was checked", bank));
+    if (status[12:8] != 0 || fills != 1)
+      fail($sformatf("fill under hits in bank %0d: %0d busy walkers and %0d TLB fills %0d cycles after W was answered, expected 0 and 1",
+                     bank, status[12:8], fills, FILL_LIMIT));
+    wait_idle("fill under hits in a bank");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS] != 32'(hot_count) || counts[COUNT_WALKS] != 1 ||
+        counts[COUNT_MERGES] != 0 || counts[COUNT_TLB_FILLS] != 1)
+      fail($sformatf("fill under hits in bank %0d: %0d TLB and prefetch hits, %0d walks, %0d merges, %0d TLB fills, expected %0d, 1, 0 and 1",
+                     bank, counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS], counts[COUNT_WALKS], counts[COUNT_MERGES],
+                     counts[COUNT_TLB_FILLS], hot_count));
+    check_counters("fill under hits in a bank");
+    clear_counters();
+    probe(1, page);
+    wait_idle("W after the fill in a bank");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("fill under hits in bank %0d: W after the fill gave %0d TLB hits and %0d misses, expected 1 and 0",
+                     bank, counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+  endtask
+
+  task automatic urgent_fill_banks();
+    write_ctrl(1, 0, 1);
+    for (int bank = 1; bank < 4; bank++)
+      fill_under_hits_in(bank);
   endtask
 
   // PARITY UPSETS
