@@ -2023,6 +2023,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("core reset");
     check_counters("core reset");
+
+    core_reset_fill_pending();
   endtask
 
   // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
@@ -2751,6 +2753,59 @@ module mayon_tb;
     write_ctrl(1, 0, 1);
     for (int bank = 1; bank < 4; bank++)
       fill_under_hits_in(bank);
+  endtask
+
+  // CORE RESET WITH A FILL WAITING IN BANK 2
+  // Both ports hit bank 2 in the half that holds W's set, so W's TLB fill waits in
+  // the bank for its read. A core reset a few cycles after W's response, before
+  // the fill can become urgent, clears the fill network, and the init sweep clears
+  // the TLB (interface, Reset behaviour). So after the reset W misses and walks
+  // again, and the fill of that walk hits.
+  task automatic core_reset_fill_pending();
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [31:0] counts [12];
+    longint answered_at;
+
+    page = DIRECTED_BASE + 36'h3442;
+    map_range(root_a, DIRECTED_BASE + 36'h3400, 512, 1);
+    write_ctrl(1, 0, 1);
+    probe(1, DIRECTED_BASE + 36'h35FE);
+    expect_exact(page);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + 2));
+    warm(hot);
+    for (int i = 0; i < 200; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    answered_at = answer_cycle[{ASID_A, page}];
+    while (cycle < answered_at + 4)
+      @(posedge clk);
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail("core reset with a fill waiting: the hits ended before the reset");
+    core_reset(MIN_RESET);
+    port_queue[0].delete();
+    port_queue[1].delete();
+    wait_init_done();
+    write_root(root_a);
+    wait_idle("core reset with a fill waiting");
+    clear_counters();
+    probe(1, page);
+    probe(0, page);
+    wait_idle("W after the core reset");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 1 || counts[COUNT_WALKS] != 1 ||
+        counts[COUNT_TLB_FILLS] != 1)
+      fail($sformatf("core reset with a fill waiting: W gave %0d TLB hits, %0d misses, %0d walks and %0d TLB fills, expected 1 each",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_WALKS], counts[COUNT_TLB_FILLS]));
+    write_ctrl(1, 1, 1);
+    check_counters("core reset with a fill waiting");
   endtask
 
   // PARITY UPSETS
