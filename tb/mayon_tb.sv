@@ -2479,6 +2479,8 @@ module mayon_tb;
       lookup(i % 2, HOT_BASE + 36'(127 - i));
     wait_idle("flush");
     check_counters("flush");
+
+    credit_saturation();
   endtask
 
   // NO PAGE TWICE IN ONE SET
@@ -2753,6 +2755,48 @@ module mayon_tb;
     write_ctrl(1, 0, 1);
     for (int bank = 1; bank < 4; bank++)
       fill_under_hits_in(bank);
+  endtask
+
+  // CREDIT COUNT SATURATION
+  // The MMU's credit count saturates at 16 (interface, Credits). With the MMU idle
+  // the L2 side here grants more than that and then none, so the MMU may send 16
+  // reads and no more. Walks with the walk cache off need four reads each, so the
+  // walkers want more than 16. The L2 side then counts the surplus as lost and
+  // grants again.
+  localparam int CREDIT_LIMIT = 16;
+
+  task automatic credit_saturation();
+    int buffers;
+    longint requests_before;
+    longint start;
+
+    wait_idle("before credit saturation");
+    write_ctrl(1, 0, 0, 1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush before credit saturation");
+    buffers = l2.buffers;
+    l2.buffers = CREDIT_LIMIT + 4;
+    start = cycle;
+    while (l2.credits_held < CREDIT_LIMIT + 4) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail("credit saturation: the L2 model did not grant its credits");
+        break;
+      end
+    end
+    l2.buffers = 0;
+    wait_cycles(8);
+    requests_before = l2.requests;
+    for (int i = 0; i < 8; i++)
+      lookup(i % 2, COLD_BASE + 36'(64 * i + i % 4));
+    wait_cycles(800);
+    if (l2.requests - requests_before != CREDIT_LIMIT)
+      fail($sformatf("credit saturation: %0d L2 reads after %0d credits were granted with the MMU idle, expected %0d",
+                     l2.requests - requests_before, CREDIT_LIMIT + 4, CREDIT_LIMIT));
+    l2.credits_held = 0;
+    l2.buffers = buffers;
+    wait_idle("credit saturation");
+    write_ctrl(1, 1, 1);
+    check_counters("credit saturation");
   endtask
 
   // CORE RESET WITH A FILL WAITING IN BANK 2
