@@ -2405,6 +2405,8 @@ module mayon_tb;
     if (predicted > 16)
       fail($sformatf("predictor reset: the model predicts %0d upward hits after training, so the sweep shows no training", predicted));
     check_counters("predictor");
+
+    harvest_by_high_walker();
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
@@ -2755,6 +2757,76 @@ module mayon_tb;
     write_ctrl(1, 0, 1);
     for (int bank = 1; bank < 4; bank++)
       fill_under_hits_in(bank);
+  endtask
+
+  // HARVEST BY A WALKER ABOVE THE LOWEST
+  // A miss takes the lowest free walker (specification, Allocation loop), so the
+  // sweeps above use walker 0 alone. Nine misses to pages whose leaf PTE is
+  // invalid hold walkers 0 to 8 on a slow leaf line; they fault, so they neither
+  // harvest nor advance the leaf count. T, the first page of a line, then walks on
+  // walker 9, the first leaf after a predictor reset, so all seven neighbours are
+  // harvested with their distances. Eleven prefetch hits on T+3 bring the counter
+  // of distance +3 to 15, and all counters are halved: +3 keeps 7, the others 2.
+  // A sweep of the next line must then match the predictor model, which harvests
+  // only at distance +3. A wrong distance in a walker's offer trains another
+  // counter, and the sweep's prefetch hits differ.
+  localparam int HARVEST_BLOCKERS = 9;
+
+  task automatic harvest_by_high_walker();
+    logic [35:0] blockers [$];
+    logic [35:0] target;
+    logic [31:0] status;
+    logic [31:0] data;
+    int hits;
+    int predicted;
+    longint start;
+
+    target = SWEEP_UP_BASE + 36'd1024;
+    for (int k = 0; k < HARVEST_BLOCKERS; k++) begin
+      blockers.push_back(DIRECTED_BASE + 36'h4000 + 36'(8 * k));
+      tables.map_pte(root_a, blockers[k], 3, 64'h0);
+      l2.latency_for[tables.leaf_line(root_a, blockers[k])] = 400;
+    end
+    wait_idle("before harvest by a high walker");
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    clear_counters();
+
+    foreach (blockers[k])
+      lookup(k % 2, blockers[k]);
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("harvest by a high walker: %0d busy walkers with the blockers in flight, expected %0d",
+                       status[12:8], HARVEST_BLOCKERS));
+        break;
+      end
+    end while (status[12:8] != HARVEST_BLOCKERS);
+    predicted = predictor.lookup(target);
+    probe(0, target);
+    if (read_line[HARVEST_BLOCKERS] != tables.leaf_line(root_a, target))
+      fail($sformatf("harvest by a high walker: walker %0d did not read the leaf line of %09h",
+                     HARVEST_BLOCKERS, target));
+    wait_idle("harvest by a high walker");
+
+    for (int i = 0; i < 11; i++) begin
+      probe(i % 2, target + 36'd3);
+      predicted += predictor.lookup(target + 36'd3);
+      wait_cycles(24);
+    end
+    wait_idle("saturated by a high walker's neighbour");
+    axi_read(REG_COUNTER + 4 * COUNT_PB_HITS, data);
+    if (int'(data) != predicted || predicted != 11)
+      fail($sformatf("harvest by a high walker: %0d prefetch hits, the predictor gives %0d (11 expected)",
+                     data, predicted));
+    check_counters("saturated by a high walker's neighbour");
+    clear_counters();
+    sweep(target + 36'd8, 1, 1, hits, predicted);
+    note($sformatf("harvest by a high walker: %0d prefetch hits in the line after, the predictor gives %0d",
+                   hits, predicted));
+    check_counters("harvest by a high walker");
   endtask
 
   // CREDIT COUNT SATURATION
