@@ -1947,6 +1947,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("root");
     check_counters("root");
+
+    asid_across_ports();
   endtask
 
   // CORE RESET DURING WALKS, FIRST CREDIT AFTER LINK UP
@@ -2869,6 +2871,36 @@ module mayon_tb;
     wait_idle("credit saturation");
     write_ctrl(1, 1, 1);
     check_counters("credit saturation");
+  endtask
+
+  // ASID ACROSS THE PORTS
+  // An entry carries the ASID of the lookup that filled it, and a lookup hits a
+  // valid entry with its VPN and ASID (interface, Lookups). A page filled through
+  // one port under an ASID must therefore hit through the other port under the same
+  // ASID, for an ASID with every bit set and one with none.
+  task automatic asid_across_ports();
+    logic [15:0] asids [2];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+
+    asids[0] = ASID_ALL;
+    asids[1] = 16'h0000;
+    wait_idle("before ASID across ports");
+    clear_counters();
+    for (int a = 0; a < 2; a++)
+      for (int port = 0; port < 2; port++) begin
+        page = COLD_BASE + 36'(1024 + 64 * (2 * a + port) + 2 * a + port);
+        probe(port, page, asids[a]);
+        wait_idle("ASID fill");
+        probe(1 - port, page, asids[a]);
+        probe(port, page, asids[a]);
+      end
+    wait_idle("ASID across ports");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 8 || counts[COUNT_MISSES] != 4)
+      fail($sformatf("ASID across ports: %0d TLB hits and %0d misses, expected 8 and 4",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("ASID across ports");
   endtask
 
   // CORE RESET WITH A FILL WAITING IN BANK 2
