@@ -1402,6 +1402,7 @@ module mayon_tb;
     map_range(root_a, DIRECTED_BASE + 36'h3400, 512, 1);
     probe(1, DIRECTED_BASE + 36'h31F9);
     probe(1, DIRECTED_BASE + 36'h35FC);
+    urgent_fill_banks();
     walk_response_slot();
     fill_under_hits();
     write_ctrl(1, 1, 1);
@@ -1946,6 +1947,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("root");
     check_counters("root");
+
+    asid_across_ports();
   endtask
 
   // CORE RESET DURING WALKS, FIRST CREDIT AFTER LINK UP
@@ -2022,6 +2025,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("core reset");
     check_counters("core reset");
+
+    core_reset_fill_pending();
   endtask
 
   // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
@@ -2402,6 +2407,8 @@ module mayon_tb;
     if (predicted > 16)
       fail($sformatf("predictor reset: the model predicts %0d upward hits after training, so the sweep shows no training", predicted));
     check_counters("predictor");
+
+    harvest_by_high_walker();
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
@@ -2476,6 +2483,8 @@ module mayon_tb;
       lookup(i % 2, HOT_BASE + 36'(127 - i));
     wait_idle("flush");
     check_counters("flush");
+
+    credit_saturation();
   endtask
 
   // NO PAGE TWICE IN ONE SET
@@ -2685,6 +2694,266 @@ module mayon_tb;
     stop_traffic();
     wait_idle("random");
     check_counters("random");
+  endtask
+
+  // URGENT FILLS IN BANKS 1 TO 3
+  // fill_under_hits for the other banks. Both ports hit bank b in every cycle, in
+  // the half that holds W's set, so W's fill read only gets the bank once it has
+  // waited 16 cycles (interface, A fill and a lookup in one set; specification, TLB
+  // fills). W's walker must then be free and its TLB fill counted FILL_LIMIT cycles
+  // after W's response, while the hits still run, and W must hit afterwards.
+  task automatic fill_under_hits_in(int bank);
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [31:0] status;
+    logic [31:0] fills;
+    logic [31:0] counts [12];
+    longint answered_at;
+    int hot_count;
+
+    page = DIRECTED_BASE + 36'h3440 + 36'(bank);
+    expect_exact(page);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + bank));
+    warm(hot);
+    clear_counters();
+    hot_count = 0;
+    for (int i = 0; i < 300; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      hot_count += 2;
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    answered_at = answer_cycle[{ASID_A, page}];
+    while (cycle < answered_at + FILL_LIMIT)
+      @(posedge clk);
+    read_status(status);
+    axi_read(REG_COUNTER + 4 * COUNT_TLB_FILLS, fills);
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail($sformatf("fill under hits in bank %0d: the hits ended before the walker was checked", bank));
+    if (status[12:8] != 0 || fills != 1)
+      fail($sformatf("fill under hits in bank %0d: %0d busy walkers and %0d TLB fills %0d cycles after W was answered, expected 0 and 1",
+                     bank, status[12:8], fills, FILL_LIMIT));
+    wait_idle("fill under hits in a bank");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS] != 32'(hot_count) || counts[COUNT_WALKS] != 1 ||
+        counts[COUNT_MERGES] != 0 || counts[COUNT_TLB_FILLS] != 1)
+      fail($sformatf("fill under hits in bank %0d: %0d TLB and prefetch hits, %0d walks, %0d merges, %0d TLB fills, expected %0d, 1, 0 and 1",
+                     bank, counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS], counts[COUNT_WALKS], counts[COUNT_MERGES],
+                     counts[COUNT_TLB_FILLS], hot_count));
+    check_counters("fill under hits in a bank");
+    clear_counters();
+    probe(1, page);
+    wait_idle("W after the fill in a bank");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("fill under hits in bank %0d: W after the fill gave %0d TLB hits and %0d misses, expected 1 and 0",
+                     bank, counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+  endtask
+
+  task automatic urgent_fill_banks();
+    write_ctrl(1, 0, 1);
+    for (int bank = 1; bank < 4; bank++)
+      fill_under_hits_in(bank);
+  endtask
+
+  // HARVEST BY A WALKER ABOVE THE LOWEST
+  // A miss takes the lowest free walker (specification, Allocation loop), so the
+  // sweeps above use walker 0 alone. Nine misses to pages whose leaf PTE is
+  // invalid hold walkers 0 to 8 on a slow leaf line; they fault, so they neither
+  // harvest nor advance the leaf count. T, the first page of a line, then walks on
+  // walker 9, the first leaf after a predictor reset, so all seven neighbours are
+  // harvested with their distances. Eleven prefetch hits on T+3 bring the counter
+  // of distance +3 to 15, and all counters are halved: +3 keeps 7, the others 2.
+  // A sweep of the next line must then match the predictor model, which harvests
+  // only at distance +3. A wrong distance in a walker's offer trains another
+  // counter, and the sweep's prefetch hits differ.
+  localparam int HARVEST_BLOCKERS = 9;
+
+  task automatic harvest_by_high_walker();
+    logic [35:0] blockers [$];
+    logic [35:0] target;
+    logic [31:0] status;
+    logic [31:0] data;
+    int hits;
+    int predicted;
+    longint start;
+
+    target = SWEEP_UP_BASE + 36'd1024;
+    for (int k = 0; k < HARVEST_BLOCKERS; k++) begin
+      blockers.push_back(DIRECTED_BASE + 36'h4000 + 36'(8 * k));
+      tables.map_pte(root_a, blockers[k], 3, 64'h0);
+      l2.latency_for[tables.leaf_line(root_a, blockers[k])] = 400;
+    end
+    wait_idle("before harvest by a high walker");
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    clear_counters();
+
+    foreach (blockers[k])
+      lookup(k % 2, blockers[k]);
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("harvest by a high walker: %0d busy walkers with the blockers in flight, expected %0d",
+                       status[12:8], HARVEST_BLOCKERS));
+        break;
+      end
+    end while (status[12:8] != HARVEST_BLOCKERS);
+    predicted = predictor.lookup(target);
+    probe(0, target);
+    if (read_line[HARVEST_BLOCKERS] != tables.leaf_line(root_a, target))
+      fail($sformatf("harvest by a high walker: walker %0d did not read the leaf line of %09h",
+                     HARVEST_BLOCKERS, target));
+    wait_idle("harvest by a high walker");
+
+    for (int i = 0; i < 11; i++) begin
+      probe(i % 2, target + 36'd3);
+      predicted += predictor.lookup(target + 36'd3);
+      wait_cycles(24);
+    end
+    wait_idle("saturated by a high walker's neighbour");
+    axi_read(REG_COUNTER + 4 * COUNT_PB_HITS, data);
+    if (int'(data) != predicted || predicted != 11)
+      fail($sformatf("harvest by a high walker: %0d prefetch hits, the predictor gives %0d (11 expected)",
+                     data, predicted));
+    check_counters("saturated by a high walker's neighbour");
+    clear_counters();
+    sweep(target + 36'd8, 1, 1, hits, predicted);
+    note($sformatf("harvest by a high walker: %0d prefetch hits in the line after, the predictor gives %0d",
+                   hits, predicted));
+    check_counters("harvest by a high walker");
+  endtask
+
+  // CREDIT COUNT SATURATION
+  // The MMU's credit count saturates at 16 (interface, Credits). With the MMU idle
+  // the L2 side here grants more than that and then none, so the MMU may send 16
+  // reads and no more. Walks with the walk cache off need four reads each, so the
+  // walkers want more than 16. The L2 side then counts the surplus as lost and
+  // grants again.
+  localparam int CREDIT_LIMIT = 16;
+
+  task automatic credit_saturation();
+    int buffers;
+    longint requests_before;
+    longint start;
+
+    wait_idle("before credit saturation");
+    write_ctrl(1, 0, 0, 1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush before credit saturation");
+    buffers = l2.buffers;
+    l2.buffers = CREDIT_LIMIT + 4;
+    start = cycle;
+    while (l2.credits_held < CREDIT_LIMIT + 4) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail("credit saturation: the L2 model did not grant its credits");
+        break;
+      end
+    end
+    l2.buffers = 0;
+    wait_cycles(8);
+    requests_before = l2.requests;
+    for (int i = 0; i < 8; i++)
+      lookup(i % 2, COLD_BASE + 36'(64 * i + i % 4));
+    wait_cycles(800);
+    if (l2.requests - requests_before != CREDIT_LIMIT)
+      fail($sformatf("credit saturation: %0d L2 reads after %0d credits were granted with the MMU idle, expected %0d",
+                     l2.requests - requests_before, CREDIT_LIMIT + 4, CREDIT_LIMIT));
+    l2.credits_held = 0;
+    l2.buffers = buffers;
+    wait_idle("credit saturation");
+    write_ctrl(1, 1, 1);
+    check_counters("credit saturation");
+  endtask
+
+  // ASID ACROSS THE PORTS
+  // An entry carries the ASID of the lookup that filled it, and a lookup hits a
+  // valid entry with its VPN and ASID (interface, Lookups). A page filled through
+  // one port under an ASID must therefore hit through the other port under the same
+  // ASID, for an ASID with every bit set and one with none.
+  task automatic asid_across_ports();
+    logic [15:0] asids [2];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+
+    asids[0] = ASID_ALL;
+    asids[1] = 16'h0000;
+    wait_idle("before ASID across ports");
+    clear_counters();
+    for (int a = 0; a < 2; a++)
+      for (int port = 0; port < 2; port++) begin
+        page = COLD_BASE + 36'(1024 + 64 * (2 * a + port) + 2 * a + port);
+        probe(port, page, asids[a]);
+        wait_idle("ASID fill");
+        probe(1 - port, page, asids[a]);
+        probe(port, page, asids[a]);
+      end
+    wait_idle("ASID across ports");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 8 || counts[COUNT_MISSES] != 4)
+      fail($sformatf("ASID across ports: %0d TLB hits and %0d misses, expected 8 and 4",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("ASID across ports");
+  endtask
+
+  // CORE RESET WITH A FILL WAITING IN BANK 2
+  // Both ports hit bank 2 in the half that holds W's set, so W's TLB fill waits in
+  // the bank for its read. A core reset a few cycles after W's response, before
+  // the fill can become urgent, clears the fill network, and the init sweep clears
+  // the TLB (interface, Reset behaviour). So after the reset W misses and walks
+  // again, and the fill of that walk hits.
+  task automatic core_reset_fill_pending();
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [31:0] counts [12];
+    longint answered_at;
+
+    page = DIRECTED_BASE + 36'h3442;
+    map_range(root_a, DIRECTED_BASE + 36'h3400, 512, 1);
+    write_ctrl(1, 0, 1);
+    probe(1, DIRECTED_BASE + 36'h35FE);
+    expect_exact(page);
+    l2.latency_for[tables.leaf_line(root_a, page)] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + 2));
+    warm(hot);
+    for (int i = 0; i < 200; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!answer_cycle.exists({ASID_A, page}))
+      @(posedge clk);
+    answered_at = answer_cycle[{ASID_A, page}];
+    while (cycle < answered_at + 4)
+      @(posedge clk);
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail("core reset with a fill waiting: the hits ended before the reset");
+    core_reset(MIN_RESET);
+    port_queue[0].delete();
+    port_queue[1].delete();
+    wait_init_done();
+    write_root(root_a);
+    wait_idle("core reset with a fill waiting");
+    clear_counters();
+    probe(1, page);
+    probe(0, page);
+    wait_idle("W after the core reset");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 1 || counts[COUNT_WALKS] != 1 ||
+        counts[COUNT_TLB_FILLS] != 1)
+      fail($sformatf("core reset with a fill waiting: W gave %0d TLB hits, %0d misses, %0d walks and %0d TLB fills, expected 1 each",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_WALKS], counts[COUNT_TLB_FILLS]));
+    write_ctrl(1, 1, 1);
+    check_counters("core reset with a fill waiting");
   endtask
 
   // PARITY UPSETS
