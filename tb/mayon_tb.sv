@@ -2278,6 +2278,8 @@ module mayon_tb;
       fail($sformatf("walk cache on: %0d reads and %0d walk-cache hits for %0d walks",
                      counts[COUNT_L2_READS], counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
     check_counters("walk cache on");
+
+    superpage_on_walker();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2630,6 +2632,64 @@ module mayon_tb;
       fail($sformatf("merge slots: %0d walks and %0d merges, expected %0d and 4",
                      counts[COUNT_WALKS], counts[COUNT_MERGES], NUM_WALKERS + 1));
     check_counters("merge slots");
+  endtask
+
+  // WALKS ON A CHOSEN WALKER
+  // A miss that matches no busy walker takes the lowest free walker (specification,
+  // Allocation loop), so misses whose leaf lines are held back for `latency` cycles keep
+  // walkers 0 to count-1 busy and the next new miss walks on walker `count`. The pages
+  // are 8 apart, one leaf line each, and must be mapped, fresh and idle walkers assumed.
+  task automatic hold_walkers(int count, logic [35:0] base, int latency);
+    logic [35:0] page;
+    for (int i = 0; i < count; i++) begin
+      page = base + 36'(8 * i + i % 4);
+      l2.latency_for[tables.leaf_line(root_a, page)] = latency;
+      lookup(i % 2, page);
+    end
+    while (port_queue[0].size() + port_queue[1].size() > 0 || head_valid[0] || head_valid[1])
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // l2_req_id names the walker of each read (interface, L2 walk reads), so the last line
+  // that walker read shows that the walk ran there.
+  function automatic void expect_walker(int walker, logic [45:0] line, string what);
+    if (read_line[walker] != line)
+      fail($sformatf("%s: walker %0d last read line %012h, expected %012h, so the walk ran elsewhere",
+                     what, walker, read_line[walker], line));
+  endfunction
+
+  // A leaf above level 3 is a superpage translation when its PPN bits below 9(3-k) are
+  // 0, and a page fault (misaligned superpage) when they are not (interface, Page tables).
+  // Each walker decodes its own leaf, so an aligned and a misaligned level-1 leaf are each
+  // walked on walker 3, with walkers 0 to 2 held by slow walks.
+  task automatic superpage_on_walker();
+    localparam int WALKER = 3;
+    logic [35:0] aligned;
+    logic [35:0] misaligned;
+    logic [35:0] targets [2];
+
+    write_ctrl(1, 0, 1);
+    // level-1 entries 0x150 and 0x151 of the table for vpn[35:27] = 0
+    aligned = 36'h0_0540_0000;
+    misaligned = 36'h0_0544_0000;
+    tables.map_pte(root_a, aligned, 1, pte_leaf(40'h00_0B40_0000, 7'b1100011));
+    tables.map_pte(root_a, misaligned, 1, pte_leaf(40'h00_0B48_0100, 7'b1100011));
+    targets[0] = aligned + 36'h0_0001_2345;
+    targets[1] = misaligned + 36'h0_0002_0AB6;
+    for (int k = 0; k < 2; k++) begin
+      expect_exact(targets[k]);
+      wait_idle("superpage on walker");
+      hold_walkers(WALKER, COLD_BASE + 36'h300 + 36'(32 * k), 250);
+      lookup(1, targets[k]);
+      wait_idle("superpage on walker");
+      expect_walker(WALKER, tables.line_at(root_a, targets[k], 1),
+                    k == 0 ? "aligned level-1 superpage" : "misaligned level-1 superpage");
+    end
+    if (strict_answer[{ASID_A, targets[0]}].fault != FAULT_NONE ||
+        strict_answer[{ASID_A, targets[1]}].fault != FAULT_PAGE)
+      fail("superpage on walker: the reference does not give a translation and a page fault");
+    check_counters("superpage on walker");
   endtask
 
   // RANDOM MIX
