@@ -2280,6 +2280,7 @@ module mayon_tb;
     check_counters("walk cache on");
 
     superpage_on_walker();
+    prefetch_tag_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2690,6 +2691,38 @@ module mayon_tb;
         strict_answer[{ASID_A, targets[1]}].fault != FAULT_PAGE)
       fail("superpage on walker: the reference does not give a translation and a page fault");
     check_counters("superpage on walker");
+  endtask
+
+  // A prefetch-buffer entry hits when its VPN and ASID match (specification, Prefetch
+  // buffer), so every bit of the tag word must come back as written. After a predictor
+  // reset every counter is 4 and every neighbour that translates is harvested
+  // (specification, Harvest and predictor). The line has every VPN tag bit set and the
+  // lookups every ASID bit, so the seven neighbours, in all four banks, must answer from
+  // the prefetch buffer with no parity error.
+  task automatic prefetch_tag_bits();
+    logic [35:0] base;
+    logic [31:0] counts [12];
+
+    base = {27'h7FF_FFFF, 9'h028};
+    map_range(root_a, base, 8, 1);
+    for (int j = 0; j < 8; j++)
+      expect_exact(base + 36'(j), ASID_ALL);
+    write_ctrl(1, 1, 1, 0, 1);
+    wait_idle("prefetch tag bits");
+    clear_counters();
+    probe(0, base + 36'd1, ASID_ALL);
+    wait_idle("prefetch tag harvest");
+    for (int j = 0; j < 8; j++)
+      if (j != 1)
+        probe(j % 2, base + 36'(j), ASID_ALL);
+    wait_idle("prefetch tag bits");
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 7 || counts[COUNT_PB_HITS] != 7 || counts[COUNT_MISSES] != 1 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("prefetch tag bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 7, 7, 1 and 0",
+                     counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
+    check_counters("prefetch tag bits");
+    write_ctrl(1, 0, 1);
   endtask
 
   // RANDOM MIX
