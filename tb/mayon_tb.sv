@@ -1671,6 +1671,7 @@ module mayon_tb;
     merge_same_set();
     merge_at_release();
     miss_queue_full();
+    fill_bus_walkers();
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -2723,6 +2724,46 @@ module mayon_tb;
                      counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
     check_counters("prefetch tag bits");
     write_ctrl(1, 0, 1);
+  endtask
+
+  // Each bank's fill arbiter carries the PPN the walker read into the TLB (specification,
+  // Fill network), whichever walker wins. Pages of bank 2 whose PPN has bit 1 clear,
+  // unlike page_ppn of a bank-2 page, are walked on walker 0 (all walkers idle) and on
+  // walker 15 (the others held), and must then hit in the TLB with the walked answer.
+  task automatic fill_bus_walkers();
+    logic [35:0] base;
+    logic [35:0] targets [2];
+    int walkers [2];
+    logic [31:0] counts [12];
+
+    write_ctrl(1, 0, 1);
+    base = DIRECTED_BASE + 36'h4000;
+    map_range(root_a, base, 512, 1);
+    targets[0] = base + 36'h0_0000_0012;
+    targets[1] = base + 36'h0_0000_0036;
+    walkers[0] = 0;
+    walkers[1] = NUM_WALKERS - 1;
+    for (int k = 0; k < 2; k++) begin
+      tables.map_page(root_a, targets[k], page_ppn(targets[k], 1) ^ 40'h2, page_perm(targets[k]));
+      expect_exact(targets[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_idle("fill bus walkers");
+      hold_walkers(walkers[k], base + 36'h100, 300);
+      lookup(1, targets[k]);
+      wait_idle("fill bus walkers");
+      expect_walker(walkers[k], tables.leaf_line(root_a, targets[k]), "fill bus walkers");
+    end
+    clear_counters();
+    for (int k = 0; k < 2; k++)
+      probe(k, targets[k]);
+    wait_idle("fill bus hits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 2 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("fill bus hits: %0d TLB hits and %0d misses for two walked pages of bank 2, expected 2 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("fill bus hits");
+    write_ctrl(1, 1, 1);
   endtask
 
   // RANDOM MIX
