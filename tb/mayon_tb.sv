@@ -2586,6 +2586,7 @@ module mayon_tb;
     check_counters("victim");
 
     merge_slots();
+    merge_pair_slots();
   endtask
 
   // A same-page pair that merges into a busy list takes its next two free
@@ -2764,6 +2765,80 @@ module mayon_tb;
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
     check_counters("fill bus hits");
     write_ctrl(1, 1, 1);
+  endtask
+
+  // A page fault fills nothing, so every miss to a faulting page merges into its busy
+  // walker, and the walker is released only once its list is empty (specification,
+  // Allocation loop and Walkers). Walker 8 walks the faulting page P with list slots 0, 1
+  // and 3 to 6 from port 1 and slot 2 from port 0. A pair to X waits at the queue head for
+  // a free walker and a pair to P waits behind it. Eight fillers hold walkers 0 to 7 and
+  // seven more walkers 9 to 15. One filler of port 0 ends with a page fault about when P's
+  // line returns, which frees a walker for X, while port 1 is kept busy with the walk
+  // responses of four fillers and a stream of hits, so port 0 sends P's slot-2 answer first
+  // and the P pair merges into a list whose free slots are 2 and 7. The faulting filler's
+  // line latency moves by one cycle per sub-run. Every lookup must be answered, P's with
+  // the page fault.
+  localparam int PAIR_RUNS = 6;
+  localparam int PAIR_FIRST = 32;
+
+  task automatic merge_pair_slots();
+    localparam int LINE = 150;
+    logic [35:0] base;
+    logic [35:0] page;
+    logic [35:0] blocker;
+    logic [35:0] hot;
+    logic [35:0] filler;
+
+    l2.beat_gap_max = 0;
+    l2.latency_min = 20;
+    l2.latency_max = 20;
+    hot = COLD_BASE + 36'h0_0000_1F81;
+    probe(1, hot);
+    for (int k = 0; k < PAIR_RUNS; k++) begin
+      base = COLD_BASE + 36'h800 + 36'(128 * k);
+      page = base + 36'(8 * 15 + 2);
+      blocker = base + 36'(8 * 14 + 3);
+      tables.map_pte(root_a, page, 3, 64'h0);
+      tables.map_pte(root_a, base + 36'(8 * 3 + 3), 3, 64'h0);
+      expect_exact(page);
+      expect_exact(blocker);
+      l2.latency_for[tables.leaf_line(root_a, page)] = LINE;
+      l2.latency_for[tables.leaf_line(root_a, blocker)] = 20;
+      for (int i = 0; i < NUM_WALKERS - 1; i++) begin
+        filler = base + 36'(8 * i + i % 4);
+        l2.latency_for[tables.leaf_line(root_a, filler)] =
+          (i == 3) ? LINE + PAIR_FIRST + k : (i >= 4 && i <= 7) ? LINE + 20 + i : LINE + 200;
+      end
+      wait_idle("merge pair");
+      for (int i = 0; i < 8; i++)
+        lookup((i >= 4 && i <= 7) ? 1 : 0, base + 36'(8 * i + i % 4));
+      wait_cycles(30);
+      lookup(1, page);
+      wait_cycles(15);
+      for (int i = 8; i < NUM_WALKERS - 1; i++)
+        lookup(i % 2, base + 36'(8 * i + i % 4));
+      wait_cycles(30);
+      lookup(1, page);
+      wait_cycles(6);
+      lookup(0, page);
+      wait_cycles(6);
+      for (int i = 0; i < 4; i++) begin
+        lookup(1, page);
+        wait_cycles(6);
+      end
+      lookup(0, blocker);
+      wait_cycles(6);
+      lookup(1, blocker);
+      wait_cycles(6);
+      lookup(0, page);
+      wait_cycles(6);
+      lookup(1, page);
+      for (int i = 0; i < 220; i++)
+        lookup(1, hot);
+      wait_idle("merge pair");
+    end
+    l2.beat_gap_max = 3;
+    check_counters("merge pair");
   endtask
 
   // RANDOM MIX
