@@ -1672,6 +1672,7 @@ module mayon_tb;
     merge_same_set();
     merge_at_release();
     miss_queue_full();
+    fill_bus_walkers();
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -2283,6 +2284,9 @@ module mayon_tb;
       fail($sformatf("walk cache on: %0d reads and %0d walk-cache hits for %0d walks",
                      counts[COUNT_L2_READS], counts[COUNT_WC_HITS], counts[COUNT_WALKS]));
     check_counters("walk cache on");
+
+    superpage_on_walker();
+    prefetch_tag_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2591,6 +2595,7 @@ module mayon_tb;
     check_counters("victim");
 
     merge_slots();
+    merge_pair_slots();
   endtask
 
   // A same-page pair that merges into a busy list takes its next two free
@@ -2639,6 +2644,210 @@ module mayon_tb;
       fail($sformatf("merge slots: %0d walks and %0d merges, expected %0d and 4",
                      counts[COUNT_WALKS], counts[COUNT_MERGES], NUM_WALKERS + 1));
     check_counters("merge slots");
+  endtask
+
+  // WALKS ON A CHOSEN WALKER
+  // A miss that matches no busy walker takes the lowest free walker (specification,
+  // Allocation loop), so misses whose leaf lines are held back for `latency` cycles keep
+  // walkers 0 to count-1 busy and the next new miss walks on walker `count`. The pages
+  // are 8 apart, one leaf line each, and must be mapped, fresh and idle walkers assumed.
+  task automatic hold_walkers(int count, logic [35:0] base, int latency);
+    logic [35:0] page;
+    for (int i = 0; i < count; i++) begin
+      page = base + 36'(8 * i + i % 4);
+      l2.latency_for[tables.leaf_line(root_a, page)] = latency;
+      lookup(i % 2, page);
+    end
+    while (port_queue[0].size() + port_queue[1].size() > 0 || head_valid[0] || head_valid[1])
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // l2_req_id names the walker of each read (interface, L2 walk reads), so the last line
+  // that walker read shows that the walk ran there.
+  function automatic void expect_walker(int walker, logic [45:0] line, string what);
+    if (read_line[walker] != line)
+      fail($sformatf("%s: walker %0d last read line %012h, expected %012h, so the walk ran elsewhere",
+                     what, walker, read_line[walker], line));
+  endfunction
+
+  // A leaf above level 3 is a superpage translation when its PPN bits below 9(3-k) are
+  // 0, and a page fault (misaligned superpage) when they are not (interface, Page tables).
+  // Each walker decodes its own leaf, so an aligned and a misaligned level-1 leaf are each
+  // walked on walker 3, with walkers 0 to 2 held by slow walks.
+  task automatic superpage_on_walker();
+    localparam int WALKER = 3;
+    logic [35:0] aligned;
+    logic [35:0] misaligned;
+    logic [35:0] targets [2];
+
+    write_ctrl(1, 0, 1);
+    // level-1 entries 0x150 and 0x151 of the table for vpn[35:27] = 0
+    aligned = 36'h0_0540_0000;
+    misaligned = 36'h0_0544_0000;
+    tables.map_pte(root_a, aligned, 1, pte_leaf(40'h00_0B40_0000, 7'b1100011));
+    tables.map_pte(root_a, misaligned, 1, pte_leaf(40'h00_0B48_0100, 7'b1100011));
+    targets[0] = aligned + 36'h0_0001_2345;
+    targets[1] = misaligned + 36'h0_0002_0AB6;
+    for (int k = 0; k < 2; k++) begin
+      expect_exact(targets[k]);
+      wait_idle("superpage on walker");
+      hold_walkers(WALKER, COLD_BASE + 36'h300 + 36'(32 * k), 250);
+      lookup(1, targets[k]);
+      wait_idle("superpage on walker");
+      expect_walker(WALKER, tables.line_at(root_a, targets[k], 1),
+                    k == 0 ? "aligned level-1 superpage" : "misaligned level-1 superpage");
+    end
+    if (strict_answer[{ASID_A, targets[0]}].fault != FAULT_NONE ||
+        strict_answer[{ASID_A, targets[1]}].fault != FAULT_PAGE)
+      fail("superpage on walker: the reference does not give a translation and a page fault");
+    check_counters("superpage on walker");
+  endtask
+
+  // A prefetch-buffer entry hits when its VPN and ASID match (specification, Prefetch
+  // buffer), so every bit of the tag word must come back as written. After a predictor
+  // reset every counter is 4 and every neighbour that translates is harvested
+  // (specification, Harvest and predictor). The line has every VPN tag bit set and the
+  // lookups every ASID bit, so the seven neighbours, in all four banks, must answer from
+  // the prefetch buffer with no parity error.
+  task automatic prefetch_tag_bits();
+    logic [35:0] base;
+    logic [31:0] counts [12];
+
+    base = {27'h7FF_FFFF, 9'h028};
+    map_range(root_a, base, 8, 1);
+    for (int j = 0; j < 8; j++)
+      expect_exact(base + 36'(j), ASID_ALL);
+    write_ctrl(1, 1, 1, 0, 1);
+    wait_idle("prefetch tag bits");
+    clear_counters();
+    probe(0, base + 36'd1, ASID_ALL);
+    wait_idle("prefetch tag harvest");
+    for (int j = 0; j < 8; j++)
+      if (j != 1)
+        probe(j % 2, base + 36'(j), ASID_ALL);
+    wait_idle("prefetch tag bits");
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 7 || counts[COUNT_PB_HITS] != 7 || counts[COUNT_MISSES] != 1 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("prefetch tag bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 7, 7, 1 and 0",
+                     counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
+    check_counters("prefetch tag bits");
+    write_ctrl(1, 0, 1);
+  endtask
+
+  // Each bank's fill arbiter carries the PPN the walker read into the TLB (specification,
+  // Fill network), whichever walker wins. Pages of bank 2 whose PPN has bit 1 clear,
+  // unlike page_ppn of a bank-2 page, are walked on walker 0 (all walkers idle) and on
+  // walker 15 (the others held), and must then hit in the TLB with the walked answer.
+  task automatic fill_bus_walkers();
+    logic [35:0] base;
+    logic [35:0] targets [2];
+    int walkers [2];
+    logic [31:0] counts [12];
+
+    write_ctrl(1, 0, 1);
+    base = DIRECTED_BASE + 36'h4000;
+    map_range(root_a, base, 512, 1);
+    targets[0] = base + 36'h0_0000_0012;
+    targets[1] = base + 36'h0_0000_0036;
+    walkers[0] = 0;
+    walkers[1] = NUM_WALKERS - 1;
+    for (int k = 0; k < 2; k++) begin
+      tables.map_page(root_a, targets[k], page_ppn(targets[k], 1) ^ 40'h2, page_perm(targets[k]));
+      expect_exact(targets[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_idle("fill bus walkers");
+      hold_walkers(walkers[k], base + 36'h100, 300);
+      lookup(1, targets[k]);
+      wait_idle("fill bus walkers");
+      expect_walker(walkers[k], tables.leaf_line(root_a, targets[k]), "fill bus walkers");
+    end
+    clear_counters();
+    for (int k = 0; k < 2; k++)
+      probe(k, targets[k]);
+    wait_idle("fill bus hits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 2 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("fill bus hits: %0d TLB hits and %0d misses for two walked pages of bank 2, expected 2 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    check_counters("fill bus hits");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // A page fault fills nothing, so every miss to a faulting page merges into its busy
+  // walker, and the walker is released only once its list is empty (specification,
+  // Allocation loop and Walkers). Walker 8 walks the faulting page P with list slots 0, 1
+  // and 3 to 6 from port 1 and slot 2 from port 0. A pair to X waits at the queue head for
+  // a free walker and a pair to P waits behind it. Eight fillers hold walkers 0 to 7 and
+  // seven more walkers 9 to 15. One filler of port 0 ends with a page fault about when P's
+  // line returns, which frees a walker for X, while port 1 is kept busy with the walk
+  // responses of four fillers and a stream of hits, so port 0 sends P's slot-2 answer first
+  // and the P pair merges into a list whose free slots are 2 and 7. The faulting filler's
+  // line latency moves by one cycle per sub-run. Every lookup must be answered, P's with
+  // the page fault.
+  localparam int PAIR_RUNS = 6;
+  localparam int PAIR_FIRST = 32;
+
+  task automatic merge_pair_slots();
+    localparam int LINE = 150;
+    logic [35:0] base;
+    logic [35:0] page;
+    logic [35:0] blocker;
+    logic [35:0] hot;
+    logic [35:0] filler;
+
+    l2.beat_gap_max = 0;
+    l2.latency_min = 20;
+    l2.latency_max = 20;
+    hot = COLD_BASE + 36'h0_0000_1F81;
+    probe(1, hot);
+    for (int k = 0; k < PAIR_RUNS; k++) begin
+      base = COLD_BASE + 36'h800 + 36'(128 * k);
+      page = base + 36'(8 * 15 + 2);
+      blocker = base + 36'(8 * 14 + 3);
+      tables.map_pte(root_a, page, 3, 64'h0);
+      tables.map_pte(root_a, base + 36'(8 * 3 + 3), 3, 64'h0);
+      expect_exact(page);
+      expect_exact(blocker);
+      l2.latency_for[tables.leaf_line(root_a, page)] = LINE;
+      l2.latency_for[tables.leaf_line(root_a, blocker)] = 20;
+      for (int i = 0; i < NUM_WALKERS - 1; i++) begin
+        filler = base + 36'(8 * i + i % 4);
+        l2.latency_for[tables.leaf_line(root_a, filler)] =
+          (i == 3) ? LINE + PAIR_FIRST + k : (i >= 4 && i <= 7) ? LINE + 20 + i : LINE + 200;
+      end
+      wait_idle("merge pair");
+      for (int i = 0; i < 8; i++)
+        lookup((i >= 4 && i <= 7) ? 1 : 0, base + 36'(8 * i + i % 4));
+      wait_cycles(30);
+      lookup(1, page);
+      wait_cycles(15);
+      for (int i = 8; i < NUM_WALKERS - 1; i++)
+        lookup(i % 2, base + 36'(8 * i + i % 4));
+      wait_cycles(30);
+      lookup(1, page);
+      wait_cycles(6);
+      lookup(0, page);
+      wait_cycles(6);
+      for (int i = 0; i < 4; i++) begin
+        lookup(1, page);
+        wait_cycles(6);
+      end
+      lookup(0, blocker);
+      wait_cycles(6);
+      lookup(1, blocker);
+      wait_cycles(6);
+      lookup(0, page);
+      wait_cycles(6);
+      lookup(1, page);
+      for (int i = 0; i < 220; i++)
+        lookup(1, hot);
+      wait_idle("merge pair");
+    end
+    l2.beat_gap_max = 3;
+    check_counters("merge pair");
   endtask
 
   // RANDOM MIX
