@@ -165,7 +165,7 @@ named in the last column.
      - `clone10.rst`_, doc/eco.rst
    * - clone-11
      - cdf5bf8 layout at 157f336, 16 walkers
-     - ``make signoff`` from a fresh clone: both steppings SIGNOFF PASS
+     - ``make signoff`` from a fresh clone: both steppings SIGNOFF PASS, again at 7de13e5
      - +11.5
      - 0
      - +15.4

@@ -138,3 +138,87 @@ lines with fills pending, stuck at 0, and 31, in ``walker_arbiter.sv`` line
 The sign-off runs use the fixed draw, whose bars pass, so neither verdict
 changes. This is still a weakness of the bench: on another draw the base misses the
 bar by three mutants and stepping B by five.
+
+Better tests for the second draw
+================================
+
+The bench gained one directed check for each survivor of the second draw that
+the specification gives a visible outcome for. Each is called at the end of an
+existing run, so the bench keeps its 12 runs, and the ``workload`` run, which
+gives the power figure, is unchanged.
+
+========  ====================  ===================================================================
+survivor  run                   check
+========  ====================  ===================================================================
+2         ``duplicate``         a same-page pair merges into walker 8 while its free list slots
+                                are 2 and 7, and both lookups are answered
+5         ``walkers``           bank-2 pages with PPN bit 1 clear, walked on walkers 0 and 15,
+                                then hit with the walked answer
+13        ``root``              a page filled through one port under ASID FFFF or 0000 hits
+                                through the other port under the same ASID
+15        ``flush``             with the MMU idle the L2 model grants 20 credits, and exactly 16
+                                reads go out, since the count saturates at 16
+23        ``faults``            the seven harvested neighbours of a line with every VPN tag bit
+                                set hit the prefetch buffer under ASID FFFF, with no parity error
+27        ``predictor``         a leaf harvested by walker 9 trains the predictor as the model says
+33        ``faults``            an aligned and a misaligned large leaf, decoded by walker 3,
+                                translate and fault
+106       ``conflict``          the urgent fill under hits of bank 0 repeated in banks 1 to 3
+107       ``core_reset``        a core reset with a fill waiting in bank 2 drops the fill
+========  ====================  ===================================================================
+
+Notes on three of them:
+
+- The credit test drives the L2 side past its own limit of 16 unspent
+  credits on purpose, since only then can the saturation that the interface
+  states be seen.
+- The check for survivor 2 reaches walker 8's free slots 2 and 7 by timing.
+  Six sub-runs move one line's latency a cycle at a time, and on the frozen
+  RTL only the fourth reaches that state. An RTL change that moves the timing
+  can leave the check running without reaching the state, so it should be
+  read again after any change to the walk table.
+- Survivor 107 still survives. Bank 2's fill register keeps its contents
+  through a core reset, but its valid flag is cleared, and the contents are
+  read only after a new fill has overwritten them. No port shows the
+  difference, so the check tests only the reset behaviour that the interface
+  states.
+
+Whole runs with the new bench
+-----------------------------
+
+The bench change leaves ``rtl/`` and the layout scripts as they were, so
+clone-11's layout stands. In clone-11's checkout, pulled to commit 7de13e5,
+``make stepping-b`` rebuilt stepping B's patched sources and ECO with the
+same SHA-256 for the ECO'd netlist, ``final.v`` and ``final.def``, and
+EQUIVALENT. Both whole runs were then made again, side by side, without
+``--record``::
+
+  signoff run signoff/mayon_mmu.toml -j 4      4,268 s
+  SIGNOFF PASS mayon_mmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/mayon_mmu_b.toml -j 4    4,369 s
+  SIGNOFF PASS mayon_mmu_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Bench, coverage, gatesim (24 of 24) and power passed with the new checks, and
+record passed with every figure as before (setup +25.7 and +23.1 ps, hold
++11.0 and +10.7 ps, 196.3 and 195.6 mW). The fixed draw of mutants is
+unchanged at 29 of 30 and 18 of 20, with survivors 11, 104 and 108.
+
+The second draw, at the same commit (``--only
+lock,design,bench,coverage,mutants --seed 2``):
+
+==========================  ================  ================
+draw                        before            after
+==========================  ================  ================
+base, all                   23 of 30          30 of 30
+base, control               17 of 20          18 of 20
+stepping B, all             21 of 30          28 of 30
+stepping B, control         17 of 20          18 of 20
+==========================  ================  ================
+
+The base's remaining survivors of that draw are 90 and 107 (control).
+Stepping B keeps those two and two in the "all" draw, which no new test
+answers: 5, one term of the ECO's count of walkers with fills pending, and
+31, the pointer of bank 1's fill arbiter, which changes only the order in
+which fills are written. A first try of stepping B's run, made beside the two
+whole runs, was stopped by the kernel for lack of memory after coverage; the
+figures above come from a second run made alone.
