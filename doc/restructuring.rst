@@ -28,3 +28,6 @@ After the freeze
 ================
 
 No restructuring of the allocation loop has been made since commit 7221f8d.
+``make trace-compare`` with the bench of commit 2c85989, whose directed
+checks are longer, found 12 of 12 runs, 223,046 cycles, identical to 7221f8d
+(clone-11).

@@ -222,3 +222,8 @@ answers: 5, one term of the ECO's count of walkers with fills pending, and
 which fills are written. A first try of stepping B's run, made beside the two
 whole runs, was stopped by the kernel for lack of memory after coverage; the
 figures above come from a second run made alone.
+
+``make trace-compare`` at commit 2c85989, in clone-11's checkout, passed
+with the longer bench::
+
+  trace compare: PASS 12 runs, 223046 cycles identical to 7221f8d8eaf6601b3b28b8a0654b15f815d4b391
