@@ -281,6 +281,27 @@ module mayon_tb;
   logic [45:0] read_line [16];
   longint line_done_cycle [logic [45:0]];
 
+  // journal of lookups and L2 reads, kept while a directed check reads event order
+  typedef struct {
+    logic [35:0] vpn;
+    logic [7:0] tag;
+    longint accepted;
+    longint answered;
+  } journal_lookup_t;
+
+  typedef struct {
+    int walker;
+    logic [45:0] line;
+    longint sent;
+    longint done;
+  } journal_read_t;
+
+  bit journal_on = 0;
+  journal_lookup_t journal [2][$];
+  int journal_slot [2][256];
+  int journal_issued [2];
+  journal_read_t journal_reads [$];
+
   // MESSAGES
   function automatic void fail(string text);
     errors++;
@@ -402,6 +423,11 @@ module mayon_tb;
       window_last = cycle;
     end
 
+    if (journal_on) begin
+      journal_slot[port][tag] = journal[port].size();
+      journal[port].push_back('{vpn: record.vpn, tag: tag, accepted: cycle, answered: -1});
+    end
+
     if (pending_count[0] + pending_count[1] == 0)
       last_response_cycle = cycle;
     pending[port][tag] = record;
@@ -455,6 +481,10 @@ module mayon_tb;
                      xlate_text(strict_answer[{record.asid, record.vpn}])));
     last_answer[{record.asid, record.vpn}] = rsp_value[port];
     answer_cycle[{record.asid, record.vpn}] = cycle;
+    if (journal_on && journal_slot[port][tag] >= 0) begin
+      journal[port][journal_slot[port][tag]].answered = cycle;
+      journal_slot[port][tag] = -1;
+    end
     if (!record.zombie)
       for (int i = record.root_index; i < root_log.size(); i++)
         add_cached_root(record.asid, root_log[i]);
@@ -702,6 +732,14 @@ module mayon_tb;
       read_line[l2_req_id] = l2_req_addr;
     if (l2_link_up && l2_rsp_valid && l2_rsp_beat)
       line_done_cycle[read_line[l2_rsp_id]] = cycle;
+    if (journal_on && l2_link_up && l2_req_valid)
+      journal_reads.push_back('{walker: int'(l2_req_id), line: l2_req_addr, sent: cycle, done: -1});
+    if (journal_on && l2_link_up && l2_rsp_valid && l2_rsp_beat)
+      for (int i = journal_reads.size() - 1; i >= 0; i--)
+        if (journal_reads[i].walker == int'(l2_rsp_id) && journal_reads[i].done < 0) begin
+          journal_reads[i].done = cycle;
+          break;
+        end
 
     // port rules around resets
     if (checks_on && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
@@ -928,6 +966,7 @@ module mayon_tb;
       for (int tag = 0; tag < 256; tag++) begin
         free_tags[port].push_back(8'(tag));
         pending[port][tag] = null;
+        journal_slot[port][tag] = -1;
       end
     end
     for (int b = 0; b < 4; b++)
@@ -2596,6 +2635,7 @@ module mayon_tb;
 
     merge_slots();
     merge_pair_slots();
+    merge_pair_slot_five();
   endtask
 
   // A same-page pair that merges into a busy list takes its next two free
@@ -2776,6 +2816,218 @@ module mayon_tb;
     write_ctrl(1, 1, 1);
   endtask
 
+  // JOURNAL
+  // The port queues are first in, first out, so the n-th lookup issued on a port after
+  // journal_start is the n-th journal entry of that port.
+  function automatic void journal_start();
+    for (int port = 0; port < 2; port++) begin
+      if (port_queue[port].size() > 0 || head_valid[port] || pending_count[port] > 0)
+        fail($sformatf("journal started with lookups of port %0d in flight", port));
+      journal[port].delete();
+      journal_issued[port] = 0;
+      for (int tag = 0; tag < 256; tag++)
+        journal_slot[port][tag] = -1;
+    end
+    journal_reads.delete();
+    journal_on = 1;
+  endfunction
+
+  function automatic int issue(int port, logic [35:0] vpn);
+    lookup_t item;
+    item.vpn = vpn;
+    item.asid = ASID_A;
+    port_queue[port].push_back(item);
+    return journal_issued[port]++;
+  endfunction
+
+  // a miss followed by a hit on its port, whose answer bounds the miss's S5
+  logic [35:0] marker_page [2];
+
+  function automatic int issue_marked(int port, logic [35:0] vpn);
+    int index;
+    index = issue(port, vpn);
+    void'(issue(port, marker_page[port]));
+    return index;
+  endfunction
+
+  // A lookup passes S5 no sooner than 5 cycles after acceptance. Lookups of one port pass
+  // it in acceptance order and none is answered before it, so the first answer of that
+  // lookup or a later one bounds it from above.
+  function automatic longint s5_earliest(int port, int index);
+    return journal[port][index].accepted + 5;
+  endfunction
+
+  function automatic longint s5_latest(int port, int index);
+    longint bound;
+    bound = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = index; i < journal[port].size(); i++)
+      if (journal[port][i].answered >= 0 && journal[port][i].answered < bound)
+        bound = journal[port][i].answered;
+    return bound;
+  endfunction
+
+  // misses enter the queue from S5, port 0 ahead of port 1 in one cycle
+  function automatic bit queued_before(int port_a, int index_a, int port_b, int index_b);
+    longint latest;
+    longint earliest;
+    latest = s5_latest(port_a, index_a);
+    earliest = s5_earliest(port_b, index_b);
+    return latest < earliest || (latest == earliest && port_a == 0 && port_b == 1);
+  endfunction
+
+  function automatic int first_read(logic [45:0] line);
+    foreach (journal_reads[i])
+      if (journal_reads[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  // MERGE LIST MODEL
+  // The bench follows one walker's merge list through the journal. The demand is in slot 0,
+  // each merge takes the lowest free slot and the second of a same-cycle pair the next free
+  // one. A slot frees when its answer is loaded toward the port, which is after the walk's
+  // leaf line has returned, before the answer leaves, and in the order in which that port's
+  // answers leave.
+  //
+  // The list entries are issued first, in queue order. Then X0 on port 0 and X1 on port 1 to
+  // a new page wait at the queue head with every walker busy, and the pair P0 on port 0 and
+  // P1 on port 1 to the walker's page waits behind them. X leaves with its merge on the
+  // walker freed first, after the previous walk there has ended, and the pair leaves in the
+  // next cycle, A, which is before X's first read. An entry's slot is still held at A when
+  // an answer of X or of the pair left its port before it, and free when an answer of the
+  // previous walk on X's walker left its port after it. The pages of these walks are new
+  // or fault, so every lookup to them is answered by its walk.
+  localparam int QUEUE_SLACK = 10;   // 16 misses leave the queue head two a cycle
+
+  function automatic bit pair_state(int walker, logic [35:0] page, int list_port [$],
+                                    int list_index [$], int x0, int x1, int p0, int p1,
+                                    logic [35:0] blocker, int want_first, int want_second,
+                                    string what);
+    int page_read;
+    int blocker_read;
+    int blocker_walker;
+    int previous;
+    int last;
+    int order_port [$];
+    int order_index [$];
+    logic [45:0] previous_line;
+    longint line_back;
+    longint taken_low;
+    longint pair_high;
+    bit held [8];
+    int first;
+    int second;
+    bit known;
+    bit reached;
+    string why;
+
+    why = "";
+    page_read = first_read(tables.leaf_line(root_a, page));
+    blocker_read = first_read(tables.leaf_line(root_a, blocker));
+    if (page_read < 0 || blocker_read < 0) begin
+      note($sformatf("%s: no read of P's or X's leaf line", what));
+      return 0;
+    end
+    if (journal_reads[page_read].walker != walker)
+      why = $sformatf("P walked on walker %0d", journal_reads[page_read].walker);
+    line_back = journal_reads[page_read].done;
+    blocker_walker = journal_reads[blocker_read].walker;
+    pair_high = journal_reads[blocker_read].sent;
+    previous = -1;
+    for (int i = 0; i < blocker_read; i++)
+      if (journal_reads[i].walker == blocker_walker)
+        previous = i;
+    if (previous < 0) begin
+      note($sformatf("%s: no walk on walker %0d before X", what, blocker_walker));
+      return 0;
+    end
+    if (blocker_walker == walker)
+      why = "X took P's walker";
+    previous_line = journal_reads[previous].line;
+    taken_low = journal_reads[previous].done + 1;
+    known = 0;
+    for (int port = 0; port < 2; port++)
+      foreach (journal[port][i])
+        if (tables.leaf_line(root_a, journal[port][i].vpn) == previous_line &&
+            journal[port][i].vpn != blocker)
+          known = 1;
+    if (!known)
+      why = "the read before X's on its walker is no leaf of another walk";
+
+    // queue order and the pair behind X
+    order_port = list_port;
+    order_index = list_index;
+    order_port.push_back(0);
+    order_index.push_back(x0);
+    order_port.push_back(1);
+    order_index.push_back(x1);
+    order_port.push_back(0);
+    order_index.push_back(p0);
+    order_port.push_back(1);
+    order_index.push_back(p1);
+    for (int i = 0; i + 1 < order_port.size(); i++)
+      if (!queued_before(order_port[i], order_index[i], order_port[i + 1], order_index[i + 1]))
+        why = $sformatf("misses %0d and %0d not queued in issue order", i, i + 1);
+    if (s5_latest(1, p1) >= taken_low)
+      why = "the pair was not queued when X was taken";
+
+    // the list was written before its first slot freed
+    last = list_port.size() - 1;
+    if (pair_high > line_back) begin
+      if (s5_latest(list_port[last], list_index[last]) + QUEUE_SLACK >= line_back)
+        why = "the list may have been written after P's line returned";
+      for (int port = 0; port < 2; port++)
+        foreach (journal[port][i]) begin
+          int read;
+          read = first_read(tables.leaf_line(root_a, journal[port][i].vpn));
+          if (read >= 0 && journal_reads[read].sent >= s5_earliest(list_port[last], list_index[last]) &&
+              queued_before(port, i, list_port[last], list_index[last]))
+            why = "a new walk may have held the queue ahead of the list";
+        end
+    end
+
+    // slots held at A
+    foreach (list_port[k]) begin
+      int port;
+      longint answered;
+      bit kept;
+      bit freed;
+      port = list_port[k];
+      answered = journal[port][list_index[k]].answered;
+      kept = line_back >= pair_high ||
+             journal[port][port == 0 ? x0 : x1].answered < answered ||
+             journal[port][port == 0 ? p0 : p1].answered < answered;
+      freed = 0;
+      foreach (journal[port][i])
+        if (tables.leaf_line(root_a, journal[port][i].vpn) == previous_line &&
+            journal[port][i].accepted < taken_low && journal[port][i].answered > answered)
+          freed = 1;
+      if (kept == freed)
+        why = $sformatf("slot %0d unknown at the pair", k);
+      held[k] = kept;
+    end
+    for (int k = list_port.size(); k < 8; k++)
+      held[k] = 0;
+
+    first = -1;
+    second = -1;
+    for (int k = 0; k < 8; k++)
+      if (!held[k]) begin
+        if (first < 0)
+          first = k;
+        else if (second < 0)
+          second = k;
+      end
+    if (why == "" && second < 0)
+      why = $sformatf("slot %0d alone free, so the pair waits", first);
+    reached = why == "" && first == want_first && second == want_second;
+    if (why == "")
+      why = $sformatf("pair into slots %0d and %0d of walker %0d", first, second, walker);
+    note($sformatf("%s: X on walker %0d after cycle %0d, pair by cycle %0d, P's line back in %0d, %s",
+                   what, blocker_walker, taken_low, pair_high, line_back, why));
+    return reached;
+  endfunction
+
   // A page fault fills nothing, so every miss to a faulting page merges into its busy
   // walker, and the walker is released only once its list is empty (specification,
   // Allocation loop and Walkers). Walker 8 walks the faulting page P with list slots 0, 1
@@ -2848,6 +3100,72 @@ module mayon_tb;
     end
     l2.beat_gap_max = 3;
     check_counters("merge pair");
+  endtask
+
+  // SLOT FIVE OF WALKER 11
+  // Eleven slow fillers hold walkers 0 to 10, so P walks on walker 11, and four more hold
+  // walkers 12 to 15. Three more misses to P fill slots 1 to 3. X0 and X1 wait for a free
+  // walker, with the pair to P behind them. The filler on walker 3 ends first, X takes it,
+  // and the pair merges into slots 4 and 5 long before P's line returns. Every lookup must
+  // be answered, the second of the pair included.
+  task automatic merge_pair_slot_five();
+    localparam int WALKER = 11;
+    logic [35:0] base;
+    logic [35:0] page;
+    logic [35:0] blocker;
+    int list_port [$];
+    int list_index [$];
+    int x0;
+    int x1;
+    int p0;
+    int p1;
+
+    base = COLD_BASE + 36'h1400;
+    page = base + 36'(8 * 20 + 1);
+    blocker = base + 36'(8 * 24 + 2);
+    marker_page[0] = base + 36'(8 * 30 + 3);
+    marker_page[1] = base + 36'(8 * 31 + 2);
+    l2.beat_gap_max = 0;
+    l2.latency_min = 20;
+    l2.latency_max = 20;
+    for (int port = 0; port < 2; port++)
+      probe(port, marker_page[port]);
+    wait_idle("slot five warm-up");
+    for (int i = 0; i < NUM_WALKERS - 1; i++)
+      l2.latency_for[tables.leaf_line(root_a, base + 36'(8 * i + i % 4))] = (i == 3) ? 150 : 400;
+    l2.latency_for[tables.leaf_line(root_a, page)] = 500;
+    expect_exact(page);
+    expect_exact(blocker);
+    journal_start();
+
+    for (int i = 0; i < WALKER; i++)
+      void'(issue(i % 2, base + 36'(8 * i + i % 4)));
+    wait_cycles(30);
+    list_port.push_back(1);
+    list_index.push_back(issue_marked(1, page));
+    wait_cycles(15);
+    for (int i = WALKER; i < NUM_WALKERS - 1; i++)
+      void'(issue(i % 2, base + 36'(8 * i + i % 4)));
+    wait_cycles(30);
+    for (int k = 0; k < 3; k++) begin
+      list_port.push_back(k % 2);
+      list_index.push_back(issue_marked(k % 2, page));
+      wait_cycles(8);
+    end
+    x0 = issue_marked(0, blocker);
+    wait_cycles(8);
+    x1 = issue_marked(1, blocker);
+    wait_cycles(8);
+    p0 = issue_marked(0, page);
+    wait_cycles(8);
+    p1 = issue_marked(1, page);
+    wait_idle("slot five");
+    journal_on = 0;
+
+    if (!pair_state(WALKER, page, list_port, list_index, x0, x1, p0, p1, blocker, 4, 5, "slot five"))
+      fail("slot five: the pair did not merge into slots 4 and 5 of walker 11");
+    l2.beat_gap_max = 3;
+    check_counters("slot five");
   endtask
 
   // RANDOM MIX
