@@ -3028,76 +3028,110 @@ module mayon_tb;
     return reached;
   endfunction
 
+  // SLOTS 2 AND 7 OF WALKER 8
   // A page fault fills nothing, so every miss to a faulting page merges into its busy
-  // walker, and the walker is released only once its list is empty (specification,
-  // Allocation loop and Walkers). Walker 8 walks the faulting page P with list slots 0, 1
-  // and 3 to 6 from port 1 and slot 2 from port 0. A pair to X waits at the queue head for
-  // a free walker and a pair to P waits behind it. Eight fillers hold walkers 0 to 7 and
-  // seven more walkers 9 to 15. One filler of port 0 ends with a page fault about when P's
-  // line returns, which frees a walker for X, while port 1 is kept busy with the walk
-  // responses of four fillers and a stream of hits, so port 0 sends P's slot-2 answer first
-  // and the P pair merges into a list whose free slots are 2 and 7. The faulting filler's
-  // line latency moves by one cycle per sub-run. Every lookup must be answered, P's with
-  // the page fault.
+  // walker, and the walker is released only once its list is empty. Walker 8 walks the
+  // faulting page P with list slots 0, 1 and 3 to 6 from port 1 and slot 2 from port 0.
+  // Faulting fillers on every other walker but 7 hold three answers each for port 1, which
+  // hits in every cycle, so those answers leave port 1 one at a time while P's slot-2
+  // answer leaves port 0 at once. The filler on walker 7, answered on port 0 just after P,
+  // frees its walker for X, and the pair to P behind X merges into slots 2 and 7 if port 1
+  // has not yet sent any of P's answers. P's line latency moves by one step per sub-run,
+  // the merge list model tells which sub-runs reached that state, and at least one must.
+  // Every lookup must be answered, P's with the page fault.
   localparam int PAIR_RUNS = 6;
-  localparam int PAIR_FIRST = 32;
+  localparam int PAIR_STEP = 10;
 
   task automatic merge_pair_slots();
-    localparam int LINE = 150;
+    localparam int WALKER = 8;
+    localparam int FREED = 7;
+    localparam int LINE = 240;
     logic [35:0] base;
     logic [35:0] page;
     logic [35:0] blocker;
-    logic [35:0] hot;
-    logic [35:0] filler;
+    logic [35:0] pages [NUM_WALKERS];
+    int list_port [$];
+    int list_index [$];
+    int x0;
+    int x1;
+    int p0;
+    int p1;
+    int reached;
 
     l2.beat_gap_max = 0;
     l2.latency_min = 20;
     l2.latency_max = 20;
-    hot = COLD_BASE + 36'h0_0000_1F81;
-    probe(1, hot);
-    for (int k = 0; k < PAIR_RUNS; k++) begin
-      base = COLD_BASE + 36'h800 + 36'(128 * k);
-      page = base + 36'(8 * 15 + 2);
-      blocker = base + 36'(8 * 14 + 3);
-      tables.map_pte(root_a, page, 3, 64'h0);
-      tables.map_pte(root_a, base + 36'(8 * 3 + 3), 3, 64'h0);
-      expect_exact(page);
+    marker_page[0] = COLD_BASE + 36'h0_0000_1F82;
+    marker_page[1] = COLD_BASE + 36'h0_0000_1F81;
+    for (int port = 0; port < 2; port++)
+      probe(port, marker_page[port]);
+    reached = 0;
+    for (int run = 0; run < PAIR_RUNS; run++) begin
+      base = COLD_BASE + 36'h800 + 36'(256 * run);
+      probe(0, base + 36'(8 * 20));
+      for (int w = 0; w < NUM_WALKERS; w++) begin
+        pages[w] = base + 36'(8 * w + w % 4);
+        tables.map_pte(root_a, pages[w], 3, 64'h0);
+        expect_exact(pages[w]);
+      end
+      page = pages[WALKER];
+      blocker = base + 36'(8 * 16 + 1);
+      tables.map_pte(root_a, blocker, 3, 64'h0);
       expect_exact(blocker);
-      l2.latency_for[tables.leaf_line(root_a, page)] = LINE;
-      l2.latency_for[tables.leaf_line(root_a, blocker)] = 20;
-      for (int i = 0; i < NUM_WALKERS - 1; i++) begin
-        filler = base + 36'(8 * i + i % 4);
-        l2.latency_for[tables.leaf_line(root_a, filler)] =
-          (i == 3) ? LINE + PAIR_FIRST + k : (i >= 4 && i <= 7) ? LINE + 20 + i : LINE + 200;
-      end
+      for (int w = 0; w < NUM_WALKERS; w++)
+        l2.latency_for[tables.leaf_line(root_a, pages[w])] = w < FREED ? LINE : LINE - 60;
+      l2.latency_for[tables.leaf_line(root_a, page)] = LINE - 30 + PAIR_STEP * run;
+      l2.latency_for[tables.leaf_line(root_a, pages[FREED])] = LINE - 5 + PAIR_STEP * run;
+      l2.latency_for[tables.leaf_line(root_a, blocker)] = 10;
       wait_idle("merge pair");
-      for (int i = 0; i < 8; i++)
-        lookup((i >= 4 && i <= 7) ? 1 : 0, base + 36'(8 * i + i % 4));
-      wait_cycles(30);
-      lookup(1, page);
-      wait_cycles(15);
-      for (int i = 8; i < NUM_WALKERS - 1; i++)
-        lookup(i % 2, base + 36'(8 * i + i % 4));
-      wait_cycles(30);
-      lookup(1, page);
-      wait_cycles(6);
-      lookup(0, page);
-      wait_cycles(6);
-      for (int i = 0; i < 4; i++) begin
-        lookup(1, page);
-        wait_cycles(6);
+      journal_start();
+
+      // walkers 0 to 6, 7, 8 and 9 to 15 in that order
+      for (int w = 0; w < FREED; w++)
+        void'(issue(1, pages[w]));
+      wait_cycles(20);
+      void'(issue_marked(0, pages[FREED]));
+      wait_cycles(20);
+      list_port.delete();
+      list_index.delete();
+      list_port.push_back(1);
+      list_index.push_back(issue_marked(1, page));
+      wait_cycles(20);
+      for (int w = WALKER + 1; w < NUM_WALKERS; w++)
+        void'(issue(1, pages[w]));
+      wait_cycles(20);
+
+      // six merges to P, the second through port 0
+      for (int k = 0; k < 6; k++) begin
+        list_port.push_back(k == 1 ? 0 : 1);
+        list_index.push_back(issue_marked(k == 1 ? 0 : 1, page));
+        wait_cycles(8);
       end
-      lookup(0, blocker);
-      wait_cycles(6);
-      lookup(1, blocker);
-      wait_cycles(6);
-      lookup(0, page);
-      wait_cycles(6);
-      lookup(1, page);
-      for (int i = 0; i < 220; i++)
-        lookup(1, hot);
+
+      // two merges to every port-1 filler
+      for (int round = 0; round < 2; round++)
+        for (int w = 0; w < NUM_WALKERS; w++)
+          if (w != FREED && w != WALKER)
+            void'(issue(1, pages[w]));
+      wait_cycles(50);
+
+      x0 = issue_marked(0, blocker);
+      wait_cycles(8);
+      x1 = issue_marked(1, blocker);
+      wait_cycles(8);
+      p0 = issue_marked(0, page);
+      wait_cycles(8);
+      p1 = issue_marked(1, page);
+      for (int i = 0; i < 400; i++)
+        void'(issue(1, marker_page[1]));
       wait_idle("merge pair");
+      journal_on = 0;
+      if (pair_state(WALKER, page, list_port, list_index, x0, x1, p0, p1, blocker, 2, 7,
+                     $sformatf("merge pair %0d", run)))
+        reached++;
     end
+    if (reached == 0)
+      fail("merge pair: no sub-run merged a pair into slots 2 and 7 of walker 8");
     l2.beat_gap_max = 3;
     check_counters("merge pair");
   endtask
