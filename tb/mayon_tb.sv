@@ -1405,6 +1405,7 @@ module mayon_tb;
     urgent_fill_banks();
     walk_response_slot();
     fill_under_hits();
+    fill_arbiter_banks();
     write_ctrl(1, 1, 1);
   endtask
 
@@ -2968,6 +2969,142 @@ module mayon_tb;
     write_ctrl(1, 0, 1);
     for (int bank = 1; bank < 4; bank++)
       fill_under_hits_in(bank);
+  endtask
+
+  // FILL ARBITER ORDER
+  // Each bank's fill arbiter picks a pending fill round-robin over the walkers and drives a
+  // registered fill bus, which the bank empties only when its fill buffer is free
+  // (specification, Fill network). Port 1 hits the other half of bank b in every cycle, so
+  // each fill write there waits for the urgent slot. The L2 side holds four leaf lines and
+  // then returns them for walkers 3, 1, 0 and 2: walker 3's fill waits in the buffer,
+  // walker 1's on the bus, and walkers 0 and 2 are both pending when the bus next loads.
+  // Walker 1 was served last, so walker 2 goes first. Walkers 0 and 2 walk one global page
+  // under two ASIDs, with its PTE changed between their reads, and the later fill
+  // overwrites the way of the earlier one (specification, TLB fills). The TLB must
+  // therefore end with walker 0's translation.
+  localparam int HELD_LINE = 4000;
+  localparam int ORDER_HITS = 160;
+
+  // The lines are matched by walker, since walkers 0 and 2 read the same line.
+  function automatic bit line_waiting(int walker, logic [45:0] line);
+    foreach (l2.lines[i])
+      if (l2.lines[i].id == 4'(walker) && l2.lines[i].address == line)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit release_line(int walker, longint ready);
+    foreach (l2.lines[i])
+      if (l2.lines[i].id == 4'(walker)) begin
+        l2.lines[i].ready_cycle = ready;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic wait_lines(logic [45:0] lines [$], string what);
+    longint start;
+    bit waiting;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 1;
+      foreach (lines[w])
+        if (!line_waiting(w, lines[w]))
+          waiting = 0;
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: walkers 0 to %0d are not all waiting for their leaf lines", what,
+                       lines.size() - 1));
+        return;
+      end
+    end while (!waiting);
+  endtask
+
+  task automatic fill_arbiter_order(int bank);
+    localparam int RETURN_ORDER [4] = '{3, 1, 0, 2};
+    localparam int RETURN_AT [4] = '{0, 2, 6, 8};
+    logic [35:0] base;
+    logic [35:0] shared;
+    logic [35:0] pages [4];
+    logic [15:0] asids [4];
+    logic [45:0] lines [$];
+    logic [35:0] hot [$];
+    logic [6:0] perm;
+    logic [31:0] counts [12];
+    xlate_t kept;
+    longint start;
+    int gap;
+    string what;
+
+    what = $sformatf("fill arbiter order in bank %0d", bank);
+    base = DIRECTED_BASE + 36'h6000;
+    shared = base + 36'(8 * (32 + 3 * bank) + bank);
+    pages = '{shared, base + 36'(8 * (33 + 3 * bank) + bank), shared,
+              base + 36'(8 * (34 + 3 * bank) + bank)};
+    asids = '{ASID_A, ASID_A, ASID_B, ASID_A};
+    perm = page_perm(shared);
+    perm[PERM_G] = 1'b1;
+    tables.map_page(root_a, shared, page_ppn(shared, 1), perm);
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + bank));
+    warm(hot);
+    foreach (pages[w]) begin
+      lines.push_back(tables.leaf_line(root_a, pages[w]));
+      l2.latency_for[lines[w]] = HELD_LINE;
+    end
+    clear_counters();
+
+    // walker 0 reads the first PTE, walkers 1 to 3 the changed one
+    lookup(0, pages[0], asids[0]);
+    wait_lines(lines[0:0], what);
+    kept = tables.translate(root_a, shared, tables.epoch);
+    tables.new_epoch();
+    tables.map_page(root_a, shared, page_ppn(shared, 2), perm);
+    for (int w = 1; w < 4; w++)
+      lookup(0, pages[w], asids[w]);
+    wait_lines(lines, what);
+
+    // hits take every slot, then the lines return
+    gap = gap_pct[1];
+    gap_pct[1] = 0;
+    for (int i = 0; i < ORDER_HITS; i++)
+      lookup(1, hot[i % 8]);
+    wait_cycles(20);
+    start = cycle + 2;
+    if (trace_release)
+      note($sformatf("%s: lines return from cycle %0d", what, start));
+    foreach (RETURN_ORDER[k])
+      if (!release_line(RETURN_ORDER[k], start + RETURN_AT[k]))
+        fail($sformatf("%s: walker %0d has no line to return", what, RETURN_ORDER[k]));
+    wait_idle(what);
+    gap_pct[1] = gap;
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS] != ORDER_HITS || counts[COUNT_WALKS] != 4 ||
+        counts[COUNT_MERGES] != 0 || counts[COUNT_TLB_FILLS] != 4)
+      fail($sformatf("%s: %0d TLB and prefetch hits, %0d walks, %0d merges, %0d TLB fills, expected %0d, 4, 0 and 4",
+                     what, counts[COUNT_TLB_HITS] + counts[COUNT_PB_HITS], counts[COUNT_WALKS],
+                     counts[COUNT_MERGES], counts[COUNT_TLB_FILLS], ORDER_HITS));
+    check_counters(what);
+
+    // the global entry answers a third ASID
+    clear_counters();
+    probe(0, shared, ASID_C);
+    wait_idle(what);
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 1 || counts[COUNT_MISSES] != 0)
+      fail($sformatf("%s: the shared page gave %0d TLB hits and %0d misses, expected 1 and 0",
+                     what, counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
+    if (last_answer[{ASID_C, shared}] != kept)
+      fail($sformatf("%s: the TLB holds the translation of walker 2, so walker 0's fill went first",
+                     what));
+  endtask
+
+  task automatic fill_arbiter_banks();
+    write_ctrl(1, 0, 1);
+    map_range(root_a, DIRECTED_BASE + 36'h6000, 512, 1);
+    probe(1, DIRECTED_BASE + 36'h61FF);
+    for (int bank = 0; bank < 4; bank++)
+      fill_arbiter_order(bank);
   endtask
 
   // HARVEST BY A WALKER ABOVE THE LOWEST
