@@ -1,5 +1,5 @@
 diff --git a/tb/mayon_tb.sv b/tb/mayon_tb.sv
-index 59cb3a9..423bf21 100644
+index 9abf208..3cf4978 100644
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
 @@ -25,6 +25,10 @@ module mayon_tb;
@@ -13,7 +13,7 @@ index 59cb3a9..423bf21 100644
    localparam int CTRL_PREDICTOR_RESET = 6;
  
    localparam int STATUS_INIT_DONE = 0;
-@@ -1073,7 +1077,7 @@ module mayon_tb;
+@@ -1112,7 +1116,7 @@ module mayon_tb;
    endtask
  
    task automatic write_ctrl(bit enable, bit prefetch = 1, bit walk_cache = 1, bit flush = 0,
@@ -22,7 +22,7 @@ index 59cb3a9..423bf21 100644
      logic [31:0] data;
      data = '0;
      data[CTRL_ENABLE] = enable;
-@@ -1081,6 +1085,7 @@ module mayon_tb;
+@@ -1120,6 +1124,7 @@ module mayon_tb;
      data[CTRL_WALK_CACHE] = walk_cache;
      data[CTRL_FLUSH] = flush;
      data[CTRL_PREDICTOR_RESET] = predictor_reset;
@@ -30,7 +30,7 @@ index 59cb3a9..423bf21 100644
      axi_write(REG_CTRL, data);
    endtask
  
-@@ -1204,7 +1209,7 @@ module mayon_tb;
+@@ -1243,7 +1248,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -39,7 +39,7 @@ index 59cb3a9..423bf21 100644
      write_root(root);
      write_ctrl(1, prefetch, 1);
    endtask
-@@ -1373,8 +1378,241 @@ module mayon_tb;
+@@ -1412,8 +1417,241 @@ module mayon_tb;
      check_counters("mixed");
    endtask
  
@@ -281,7 +281,7 @@ index 59cb3a9..423bf21 100644
      build_common();
      bring_up(root_a, 1);
      make_hot(128);
-@@ -1407,6 +1645,42 @@ module mayon_tb;
+@@ -1446,6 +1684,42 @@ module mayon_tb;
      fill_under_hits();
      fill_arbiter_banks();
      write_ctrl(1, 1, 1);
@@ -324,7 +324,7 @@ index 59cb3a9..423bf21 100644
    endtask
  
    // Port 0 hits every cycle on one page while walks of its own misses end.
-@@ -1857,7 +2131,7 @@ module mayon_tb;
+@@ -1896,7 +2170,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -333,7 +333,7 @@ index 59cb3a9..423bf21 100644
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
      axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
      for (int i = 0; i < 12; i++)
-@@ -1874,12 +2148,12 @@ module mayon_tb;
+@@ -1913,12 +2187,12 @@ module mayon_tb;
          continue;
        axi_write(12'(1 << k), 32'h0);
        axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
@@ -349,7 +349,7 @@ index 59cb3a9..423bf21 100644
      // the strobes are ignored
      axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
-@@ -1905,7 +2179,7 @@ module mayon_tb;
+@@ -1944,7 +2218,7 @@ module mayon_tb;
      // control reset in mid-traffic: the root and the walks stay
      control_reset(MIN_RESET);
      wait_cycles(300);
@@ -358,7 +358,7 @@ index 59cb3a9..423bf21 100644
      axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
      axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
      axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
-@@ -1918,7 +2192,7 @@ module mayon_tb;
+@@ -1957,7 +2231,7 @@ module mayon_tb;
      // core reset alone with enable still set: nothing is accepted before a new ROOT
      core_reset(MIN_RESET);
      wait_init_done();
@@ -367,7 +367,7 @@ index 59cb3a9..423bf21 100644
      axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
      axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
-@@ -2017,11 +2291,11 @@ module mayon_tb;
+@@ -2056,11 +2330,11 @@ module mayon_tb;
      core_reset_left = 100;
      for (int i = 0; i < 6; i++) begin
        axi_read(REG_STATUS, data);
@@ -381,7 +381,7 @@ index 59cb3a9..423bf21 100644
      write_root(root_a);
      wait_cycles(1000);
      stop_traffic();
-@@ -2058,7 +2332,7 @@ module mayon_tb;
+@@ -2097,7 +2371,7 @@ module mayon_tb;
        control_hit = (kind != 0);
  
        if (write_op)
@@ -390,7 +390,7 @@ index 59cb3a9..423bf21 100644
        else
          axi_read_start(REG_STATUS);
        wait_cycles(offset + 1);
-@@ -2089,7 +2363,7 @@ module mayon_tb;
+@@ -2128,7 +2402,7 @@ module mayon_tb;
          if (write_op)
            axi_read_start(REG_STATUS);
          else
@@ -399,7 +399,7 @@ index 59cb3a9..423bf21 100644
        end
        if (write_op) begin
          axi_write_wait();
-@@ -2102,7 +2376,7 @@ module mayon_tb;
+@@ -2141,7 +2415,7 @@ module mayon_tb;
          @(posedge clk);
  
        if (control_hit) begin
@@ -408,7 +408,7 @@ index 59cb3a9..423bf21 100644
        end
        if (core_hit) begin
          wait_init_done();
-@@ -2395,7 +2669,7 @@ module mayon_tb;
+@@ -2434,7 +2708,7 @@ module mayon_tb;
      write_ctrl(1, 1, 1, 0, 1);
      predictor.reset_counters();
      predictor.leaf_count = 0;
@@ -417,7 +417,7 @@ index 59cb3a9..423bf21 100644
      clear_counters();
      sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
      $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
-@@ -2435,7 +2709,7 @@ module mayon_tb;
+@@ -2474,7 +2748,7 @@ module mayon_tb;
      // flush in mid-traffic
      for (int i = 0; i < 3; i++) begin
        write_ctrl(1, 1, 1, 1);
