@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 JOBS=${JOBS:-4}
 RECORD=${RECORD:-0}
+# RELEASE=1 judges both whole runs by the release bars, under which nothing may be open.
+RELEASE=${RELEASE:-0}
+release=()
+[ "$RELEASE" = 1 ] && release=(--release)
 passed=0
 failed=0
 names=()
@@ -46,15 +50,15 @@ mkdir -p build/signoff
 base_log=build/signoff/mayon_mmu.log
 b_log=build/signoff/mayon_mmu_b.log
 if [ "$RECORD" = 1 ]; then
-  step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" --record
-  step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" --record
+  step signoff signoff run signoff/mayon_mmu.toml -j "$JOBS" "${release[@]}" --record
+  step signoff-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" "${release[@]}" --record
 else
   start=$SECONDS
-  echo "=== signoff: signoff run signoff/mayon_mmu.toml -j $JOBS (log $base_log)"
-  signoff run signoff/mayon_mmu.toml -j "$JOBS" >"$base_log" 2>&1 &
+  echo "=== signoff: signoff run signoff/mayon_mmu.toml -j $JOBS ${release[*]} (log $base_log)"
+  signoff run signoff/mayon_mmu.toml -j "$JOBS" "${release[@]}" >"$base_log" 2>&1 &
   base_pid=$!
-  echo "=== signoff-b: signoff run signoff/mayon_mmu_b.toml -j $JOBS (log $b_log)"
-  signoff run signoff/mayon_mmu_b.toml -j "$JOBS" >"$b_log" 2>&1 &
+  echo "=== signoff-b: signoff run signoff/mayon_mmu_b.toml -j $JOBS ${release[*]} (log $b_log)"
+  signoff run signoff/mayon_mmu_b.toml -j "$JOBS" "${release[@]}" >"$b_log" 2>&1 &
   b_pid=$!
   wait "$base_pid"
   base_status=$?
