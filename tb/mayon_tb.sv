@@ -2068,6 +2068,7 @@ module mayon_tb;
     check_counters("core reset");
 
     core_reset_fill_pending();
+    conflict_priority_after_reset();
   endtask
 
   // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
@@ -3652,6 +3653,68 @@ module mayon_tb;
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_WALKS], counts[COUNT_TLB_FILLS]));
     write_ctrl(1, 1, 1);
     check_counters("core reset with a fill waiting");
+  endtask
+
+  // FIRST CONFLICT AFTER A CORE RESET
+  // Hits on both ports to one bank in one cycle are served one after the other, the
+  // loser of the previous conflict first, and port 0 first after a reset (interface,
+  // Where requests meet). Pairs run until port 0 wins one, so that port 1 holds the
+  // priority when the core reset comes. The winner answers in 5 cycles, the loser later.
+  task automatic conflict_pair(logic [35:0] pages [2], string what, output int winner);
+    journal_start();
+    void'(issue(0, pages[0]));
+    void'(issue(1, pages[1]));
+    wait_drained(2000, what);
+    journal_on = 0;
+    winner = -1;
+    if (journal[0].size() != 1 || journal[1].size() != 1 ||
+        journal[0][0].accepted != journal[1][0].accepted) begin
+      fail($sformatf("%s: the two lookups were not accepted in one cycle", what));
+      return;
+    end
+    if (journal[0][0].answered - journal[0][0].accepted == 5 &&
+        journal[1][0].answered > journal[0][0].answered)
+      winner = 0;
+    else if (journal[1][0].answered - journal[1][0].accepted == 5 &&
+             journal[0][0].answered > journal[1][0].answered)
+      winner = 1;
+    else
+      fail($sformatf("%s: answers after %0d and %0d cycles, so neither port won the bank",
+                     what, journal[0][0].answered - journal[0][0].accepted,
+                     journal[1][0].answered - journal[1][0].accepted));
+  endtask
+
+  task automatic conflict_priority_after_reset();
+    logic [35:0] pages [2];
+    int winner;
+    int tries;
+
+    pages = '{HOT_BASE + 36'h1, HOT_BASE + 36'h5};
+    write_ctrl(1, 0, 1);
+    probe(0, pages[0]);
+    probe(0, pages[1]);
+    wait_idle("conflict priority warm-up");
+
+    tries = 0;
+    do begin
+      conflict_pair(pages, "conflict before the core reset", winner);
+      tries++;
+    end while (winner == 1 && tries < 3);
+    if (winner != 0) begin
+      fail("conflict before the core reset: port 0 never won, so port 1 does not hold the priority");
+      return;
+    end
+
+    core_reset(MIN_RESET);
+    wait_init_done();
+    write_root(root_a);
+    probe(0, pages[0]);
+    probe(0, pages[1]);
+    wait_idle("conflict priority after the core reset");
+    conflict_pair(pages, "first conflict after the core reset", winner);
+    if (winner == 1)
+      fail("first conflict after the core reset: port 1 won, the priority of before the reset was kept");
+    write_ctrl(1, 1, 1);
   endtask
 
   // PARITY UPSETS
