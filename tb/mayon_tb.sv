@@ -773,8 +773,8 @@ module mayon_tb;
       fail("AXI4-Lite output changed between edges of clk_axi");
     axi_outputs_last = axi_outputs;
 
-    // this edge is one of clk_axi when the phase was high a cycle ago
-    axi_edge = phase_last;
+    // this edge is one of clk_axi when the phase was high a cycle ago, or every edge in test mode
+    axi_edge = phase_last || test_mode;
     if (axi_edge)
       sample_axi();
 
@@ -2159,6 +2159,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("resets");
     check_counters("resets");
+
+    test_mode_resets();
   endtask
 
   // FAULTS, SUPERPAGES AND HARVEST NEIGHBOURS
@@ -3715,6 +3717,46 @@ module mayon_tb;
     if (winner == 1)
       fail("first conflict after the core reset: port 1 won, the priority of before the reset was kept");
     write_ctrl(1, 1, 1);
+  endtask
+
+  // RESETS IN TEST MODE
+  // With test_mode set both resets bypass their synchronisers and clk_axi follows clk
+  // (interface, Ports). Both resets are applied with test_mode rising under them, and the
+  // block must then come up as after any reset: the init sweep ends, the link rises, and
+  // registers and lookups work. The mode is kept to the end of the run. The CTRL read
+  // leaves out fill_threshold, which stepping B resets to 3.
+  task automatic test_mode_resets();
+    longint released;
+    logic [35:0] pages [$];
+
+    core_reset_left = MIN_RESET;
+    control_reset_left = MIN_RESET;
+    wait_cycles(2);
+    test_mode = 1;
+    wait_cycles(MIN_RESET + 2);
+    released = core_release_cycle;
+    while (!l2_link_up && cycle < released + SWEEP_CYCLES + 64)
+      @(posedge clk);
+    if (!l2_link_up) begin
+      fail($sformatf("test mode: l2_link_up still low %0d cycles after rst_n rose", cycle - released));
+      return;
+    end
+    note($sformatf("test mode: link up %0d cycles after rst_n rose", cycle - released));
+
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFCF, "CTRL after resets in test mode");
+    write_root(root_a);
+    axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO in test mode");
+    write_ctrl(1, 1, 1);
+    clear_counters();
+    for (int i = 0; i < 16; i++)
+      pages.push_back(HOT_BASE + 36'(i));
+    warm(pages);
+    foreach (pages[i])
+      lookup(i % 2, pages[i]);
+    wait_idle("lookups in test mode");
+    check_counters("test mode");
   endtask
 
   // PARITY UPSETS
