@@ -2456,6 +2456,109 @@ module mayon_tb;
     check_counters("predictor");
 
     harvest_by_high_walker();
+    predictor_reset_counters();
+  endtask
+
+  // PREDICTOR RESET OF EVERY COUNTER
+  // predictor_reset sets all 14 counters to 4 and restarts the leaf count (interface,
+  // CTRL). After it the first leaf is forced, and two more leaves of fresh lines, at
+  // index 0 and index 7, harvest all seven neighbours only if every counter is at 4
+  // again. Before each reset one distance saturates twice, so every other counter is
+  // halved twice and is below 4 whatever it held before. The two resets use different
+  // distances, so a counter that keeps its value through the reset drops its neighbour
+  // in one of them.
+  localparam logic [35:0] RESET_LINES = DIRECTED_BASE + 36'h8000;
+
+  int reset_line = 0;
+
+  task automatic saturate_distance(int distance, string what);
+    logic [35:0] page;
+    int halvings;
+    int hits;
+    int tries;
+    int previous;
+
+    halvings = 0;
+    hits = 0;
+    tries = 0;
+    while (halvings < 2 && tries < 40) begin
+      page = RESET_LINES + 36'(8 * reset_line);
+      reset_line++;
+      tries++;
+      void'(predictor.lookup(page));
+      probe(tries % 2, page);
+      wait_idle(what);
+      previous = predictor.counter[distance + 7];
+      if (predictor.lookup(page + 36'(distance)) == 1) begin
+        hits++;
+        if (predictor.counter[distance + 7] < previous)
+          halvings++;
+      end
+      probe(tries % 2, page + 36'(distance));
+    end
+    wait_idle(what);
+    if (halvings < 2)
+      fail($sformatf("%s: the model halved the counters %0d times in %0d lines", what, halvings, tries));
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && d != distance && predictor.counter[d + 7] >= 4)
+        fail($sformatf("%s: the model has counter %0d at %0d", what, d, predictor.counter[d + 7]));
+    note($sformatf("%s: %0d prefetch hits at %0d in %0d lines", what, hits, distance, tries));
+  endtask
+
+  task automatic predictor_reset_round(string what, inout bit below [15]);
+    logic [35:0] leaves [3];
+    logic [31:0] counts [12];
+    int predicted;
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && predictor.counter[d + 7] < 4)
+        below[d + 7] = 1;
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    clear_counters();
+
+    leaves = '{RESET_LINES + 36'(8 * reset_line + 3), RESET_LINES + 36'(8 * reset_line + 8),
+               RESET_LINES + 36'(8 * reset_line + 23)};
+    reset_line += 3;
+    predicted = 0;
+    foreach (leaves[i]) begin
+      predicted += predictor.lookup(leaves[i]);
+      probe(i % 2, leaves[i]);
+      wait_idle(what);
+    end
+    for (int j = 1; j < 8; j++) begin
+      predicted += predictor.lookup(leaves[1] + 36'(j));
+      probe(0, leaves[1] + 36'(j));
+      predicted += predictor.lookup(leaves[2] - 36'(j));
+      probe(1, leaves[2] - 36'(j));
+    end
+    wait_idle(what);
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 21 || counts[COUNT_PB_HITS] != 14 || counts[COUNT_WALKS] != 3 ||
+        predicted != 14)
+      fail($sformatf("%s: %0d prefetch fills, %0d prefetch hits and %0d walks, expected 21, 14 and 3 (model %0d hits)",
+                     what, counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_WALKS], predicted));
+    check_counters(what);
+  endtask
+
+  task automatic predictor_reset_counters();
+    bit below [15];
+
+    map_range(root_a, RESET_LINES, 512, 1);
+    foreach (below[i])
+      below[i] = 0;
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    saturate_distance(1, "saturating +1");
+    predictor_reset_round("predictor reset after +1 saturated", below);
+    saturate_distance(2, "saturating +2");
+    predictor_reset_round("predictor reset after +2 saturated", below);
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && !below[d + 7])
+        fail($sformatf("predictor reset: counter %0d was never below 4 at a reset, so its reset is untested", d));
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
