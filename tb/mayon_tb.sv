@@ -773,8 +773,8 @@ module mayon_tb;
       fail("AXI4-Lite output changed between edges of clk_axi");
     axi_outputs_last = axi_outputs;
 
-    // this edge is one of clk_axi when the phase was high a cycle ago
-    axi_edge = phase_last;
+    // this edge is one of clk_axi when the phase was high a cycle ago, or every edge in test mode
+    axi_edge = phase_last || test_mode;
     if (axi_edge)
       sample_axi();
 
@@ -2068,6 +2068,7 @@ module mayon_tb;
     check_counters("core reset");
 
     core_reset_fill_pending();
+    conflict_priority_after_reset();
   endtask
 
   // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
@@ -2158,6 +2159,8 @@ module mayon_tb;
     stop_traffic();
     wait_idle("resets");
     check_counters("resets");
+
+    test_mode_resets();
   endtask
 
   // FAULTS, SUPERPAGES AND HARVEST NEIGHBOURS
@@ -2453,6 +2456,109 @@ module mayon_tb;
     check_counters("predictor");
 
     harvest_by_high_walker();
+    predictor_reset_counters();
+  endtask
+
+  // PREDICTOR RESET OF EVERY COUNTER
+  // predictor_reset sets all 14 counters to 4 and restarts the leaf count (interface,
+  // CTRL). After it the first leaf is forced, and two more leaves of fresh lines, at
+  // index 0 and index 7, harvest all seven neighbours only if every counter is at 4
+  // again. Before each reset one distance saturates twice, so every other counter is
+  // halved twice and is below 4 whatever it held before. The two resets use different
+  // distances, so a counter that keeps its value through the reset drops its neighbour
+  // in one of them.
+  localparam logic [35:0] RESET_LINES = DIRECTED_BASE + 36'h8000;
+
+  int reset_line = 0;
+
+  task automatic saturate_distance(int distance, string what);
+    logic [35:0] page;
+    int halvings;
+    int hits;
+    int tries;
+    int previous;
+
+    halvings = 0;
+    hits = 0;
+    tries = 0;
+    while (halvings < 2 && tries < 40) begin
+      page = RESET_LINES + 36'(8 * reset_line);
+      reset_line++;
+      tries++;
+      void'(predictor.lookup(page));
+      probe(tries % 2, page);
+      wait_idle(what);
+      previous = predictor.counter[distance + 7];
+      if (predictor.lookup(page + 36'(distance)) == 1) begin
+        hits++;
+        if (predictor.counter[distance + 7] < previous)
+          halvings++;
+      end
+      probe(tries % 2, page + 36'(distance));
+    end
+    wait_idle(what);
+    if (halvings < 2)
+      fail($sformatf("%s: the model halved the counters %0d times in %0d lines", what, halvings, tries));
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && d != distance && predictor.counter[d + 7] >= 4)
+        fail($sformatf("%s: the model has counter %0d at %0d", what, d, predictor.counter[d + 7]));
+    note($sformatf("%s: %0d prefetch hits at %0d in %0d lines", what, hits, distance, tries));
+  endtask
+
+  task automatic predictor_reset_round(string what, inout bit below [15]);
+    logic [35:0] leaves [3];
+    logic [31:0] counts [12];
+    int predicted;
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && predictor.counter[d + 7] < 4)
+        below[d + 7] = 1;
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    clear_counters();
+
+    leaves = '{RESET_LINES + 36'(8 * reset_line + 3), RESET_LINES + 36'(8 * reset_line + 8),
+               RESET_LINES + 36'(8 * reset_line + 23)};
+    reset_line += 3;
+    predicted = 0;
+    foreach (leaves[i]) begin
+      predicted += predictor.lookup(leaves[i]);
+      probe(i % 2, leaves[i]);
+      wait_idle(what);
+    end
+    for (int j = 1; j < 8; j++) begin
+      predicted += predictor.lookup(leaves[1] + 36'(j));
+      probe(0, leaves[1] + 36'(j));
+      predicted += predictor.lookup(leaves[2] - 36'(j));
+      probe(1, leaves[2] - 36'(j));
+    end
+    wait_idle(what);
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 21 || counts[COUNT_PB_HITS] != 14 || counts[COUNT_WALKS] != 3 ||
+        predicted != 14)
+      fail($sformatf("%s: %0d prefetch fills, %0d prefetch hits and %0d walks, expected 21, 14 and 3 (model %0d hits)",
+                     what, counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_WALKS], predicted));
+    check_counters(what);
+  endtask
+
+  task automatic predictor_reset_counters();
+    bit below [15];
+
+    map_range(root_a, RESET_LINES, 512, 1);
+    foreach (below[i])
+      below[i] = 0;
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    saturate_distance(1, "saturating +1");
+    predictor_reset_round("predictor reset after +1 saturated", below);
+    saturate_distance(2, "saturating +2");
+    predictor_reset_round("predictor reset after +2 saturated", below);
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && !below[d + 7])
+        fail($sformatf("predictor reset: counter %0d was never below 4 at a reset, so its reset is untested", d));
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
@@ -3652,6 +3758,108 @@ module mayon_tb;
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_WALKS], counts[COUNT_TLB_FILLS]));
     write_ctrl(1, 1, 1);
     check_counters("core reset with a fill waiting");
+  endtask
+
+  // FIRST CONFLICT AFTER A CORE RESET
+  // Hits on both ports to one bank in one cycle are served one after the other, the
+  // loser of the previous conflict first, and port 0 first after a reset (interface,
+  // Where requests meet). Pairs run until port 0 wins one, so that port 1 holds the
+  // priority when the core reset comes. The winner answers in 5 cycles, the loser later.
+  task automatic conflict_pair(logic [35:0] pages [2], string what, output int winner);
+    journal_start();
+    void'(issue(0, pages[0]));
+    void'(issue(1, pages[1]));
+    wait_drained(2000, what);
+    journal_on = 0;
+    winner = -1;
+    if (journal[0].size() != 1 || journal[1].size() != 1 ||
+        journal[0][0].accepted != journal[1][0].accepted) begin
+      fail($sformatf("%s: the two lookups were not accepted in one cycle", what));
+      return;
+    end
+    if (journal[0][0].answered - journal[0][0].accepted == 5 &&
+        journal[1][0].answered > journal[0][0].answered)
+      winner = 0;
+    else if (journal[1][0].answered - journal[1][0].accepted == 5 &&
+             journal[0][0].answered > journal[1][0].answered)
+      winner = 1;
+    else
+      fail($sformatf("%s: answers after %0d and %0d cycles, so neither port won the bank",
+                     what, journal[0][0].answered - journal[0][0].accepted,
+                     journal[1][0].answered - journal[1][0].accepted));
+  endtask
+
+  task automatic conflict_priority_after_reset();
+    logic [35:0] pages [2];
+    int winner;
+    int tries;
+
+    pages = '{HOT_BASE + 36'h1, HOT_BASE + 36'h5};
+    write_ctrl(1, 0, 1);
+    probe(0, pages[0]);
+    probe(0, pages[1]);
+    wait_idle("conflict priority warm-up");
+
+    tries = 0;
+    do begin
+      conflict_pair(pages, "conflict before the core reset", winner);
+      tries++;
+    end while (winner == 1 && tries < 3);
+    if (winner != 0) begin
+      fail("conflict before the core reset: port 0 never won, so port 1 does not hold the priority");
+      return;
+    end
+
+    core_reset(MIN_RESET);
+    wait_init_done();
+    write_root(root_a);
+    probe(0, pages[0]);
+    probe(0, pages[1]);
+    wait_idle("conflict priority after the core reset");
+    conflict_pair(pages, "first conflict after the core reset", winner);
+    if (winner == 1)
+      fail("first conflict after the core reset: port 1 won, the priority of before the reset was kept");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // RESETS IN TEST MODE
+  // With test_mode set both resets bypass their synchronisers and clk_axi follows clk
+  // (interface, Ports). Both resets are applied with test_mode rising under them, and the
+  // block must then come up as after any reset: the init sweep ends, the link rises, and
+  // registers and lookups work. The mode is kept to the end of the run. The CTRL read
+  // leaves out fill_threshold, which stepping B resets to 3.
+  task automatic test_mode_resets();
+    longint released;
+    logic [35:0] pages [$];
+
+    core_reset_left = MIN_RESET;
+    control_reset_left = MIN_RESET;
+    wait_cycles(2);
+    test_mode = 1;
+    wait_cycles(MIN_RESET + 2);
+    released = core_release_cycle;
+    while (!l2_link_up && cycle < released + SWEEP_CYCLES + 64)
+      @(posedge clk);
+    if (!l2_link_up) begin
+      fail($sformatf("test mode: l2_link_up still low %0d cycles after rst_n rose", cycle - released));
+      return;
+    end
+    note($sformatf("test mode: link up %0d cycles after rst_n rose", cycle - released));
+
+    wait_init_done();
+    axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFCF, "CTRL after resets in test mode");
+    write_root(root_a);
+    axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO in test mode");
+    write_ctrl(1, 1, 1);
+    clear_counters();
+    for (int i = 0; i < 16; i++)
+      pages.push_back(HOT_BASE + 36'(i));
+    warm(pages);
+    foreach (pages[i])
+      lookup(i % 2, pages[i]);
+    wait_idle("lookups in test mode");
+    check_counters("test mode");
   endtask
 
   // PARITY UPSETS
