@@ -2327,6 +2327,7 @@ module mayon_tb;
 
     superpage_on_walker();
     prefetch_tag_bits();
+    superpage_every_walker();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2743,6 +2744,60 @@ module mayon_tb;
         strict_answer[{ASID_A, targets[1]}].fault != FAULT_PAGE)
       fail("superpage on walker: the reference does not give a translation and a page fault");
     check_counters("superpage on walker");
+  endtask
+
+  // ONE LINE ON EVERY WALKER
+  // Sixteen misses issued together with every walker idle take all sixteen walkers
+  // (specification, Allocation loop). The line they share is held long enough for the
+  // last miss to start before the first walk ends, so each walker must have read it.
+  localparam int SHARED_LINE_LATENCY = 200;
+
+  task automatic walk_on_every_walker(logic [35:0] pages [NUM_WALKERS], logic [45:0] line, string what);
+    wait_idle(what);
+    l2.latency_for[line] = SHARED_LINE_LATENCY;
+    foreach (pages[i]) begin
+      expect_exact(pages[i]);
+      lookup(i % 2, pages[i]);
+    end
+    wait_idle(what);
+    l2.latency_for.delete(line);
+    for (int w = 0; w < NUM_WALKERS; w++)
+      expect_walker(w, line, what);
+  endtask
+
+  // pages below one PTE of level k, one per walker, in all four banks
+  function automatic void pages_below(logic [35:0] base, int level, output logic [35:0] pages [NUM_WALKERS]);
+    for (int i = 0; i < NUM_WALKERS; i++)
+      pages[i] = base + (36'(i) << (9 * (3 - level) - 4)) + 36'(i % 4);
+  endfunction
+
+  // SUPERPAGES ON EVERY WALKER
+  // Each walker decodes its own leaf, so an aligned and a misaligned superpage leaf at
+  // levels 0, 1 and 2 are each walked on all sixteen walkers. The aligned leaf must
+  // translate and the misaligned one must give a page fault (interface, Page tables).
+  task automatic superpage_every_walker();
+    logic [35:0] bases [3][2];
+    logic [39:0] leaves [3][2];
+    logic [35:0] pages [NUM_WALKERS];
+    string what;
+
+    bases = '{'{{9'h1C0, 27'h0}, {9'h1C8, 27'h0}},
+              '{{9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h048, 18'h0}},
+              '{{9'h1D0, 9'h100, 9'h040, 9'h0}, {9'h1D0, 9'h100, 9'h048, 9'h0}}};
+    leaves = '{'{40'h0B_1000_0000, 40'h0B_1800_0400},
+               '{40'h00_0C04_0000, 40'h00_0C08_0010},
+               '{40'h00_0D00_0200, 40'h00_0D00_0401}};
+    write_ctrl(1, 0, 1);
+    for (int level = 0; level < 3; level++)
+      for (int k = 0; k < 2; k++) begin
+        what = $sformatf("%s level-%0d superpage on every walker", k == 0 ? "aligned" : "misaligned", level);
+        tables.map_pte(root_a, bases[level][k], level, pte_leaf(leaves[level][k], 7'b1100011));
+        pages_below(bases[level][k], level, pages);
+        if (tables.translate(root_a, pages[0], tables.epoch).fault != (k == 0 ? FAULT_NONE : FAULT_PAGE))
+          fail($sformatf("%s: the reference gives the wrong outcome", what));
+        walk_on_every_walker(pages, tables.line_at(root_a, bases[level][k], level), what);
+      end
+    check_counters("superpages on every walker");
   endtask
 
   // A prefetch-buffer entry hits when its VPN and ASID match (specification, Prefetch
