@@ -2328,6 +2328,7 @@ module mayon_tb;
     superpage_on_walker();
     prefetch_tag_bits();
     superpage_every_walker();
+    reserved_every_walker();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2798,6 +2799,43 @@ module mayon_tb;
         walk_on_every_walker(pages, tables.line_at(root_a, bases[level][k], level), what);
       end
     check_counters("superpages on every walker");
+  endtask
+
+  // RESERVED PTES ON EVERY WALKER
+  // A PTE with V and W set and R clear is reserved and gives a page fault at any level
+  // (interface, Page tables). The pages below each level-k PTE are mapped first, and then
+  // W is set in the pointer, so a walker that takes the PTE for a pointer reaches a
+  // translation. Every walker must fault at levels 0, 1 and 2, with no read below.
+  task automatic reserved_every_walker();
+    logic [35:0] bases [3];
+    logic [35:0] pages [NUM_WALKERS];
+    logic [39:0] parent;
+    logic [63:0] pointer;
+    logic [31:0] counts [12];
+    string what;
+
+    bases = '{{9'h1D8, 27'h0}, {9'h1D0, 9'h080, 18'h0}, {9'h1D0, 9'h100, 9'h080, 9'h0}};
+    write_ctrl(1, 0, 1);
+    for (int level = 0; level < 3; level++) begin
+      what = $sformatf("reserved level-%0d PTE on every walker", level);
+      pages_below(bases[level], level, pages);
+      foreach (pages[i])
+        tables.map_page(root_a, pages[i], page_ppn(pages[i], 1), page_perm(pages[i]));
+      parent = tables.table_for(root_a, bases[level], level);
+      pointer = tables.read_pte({parent, bases[level][35 - 9 * level -: 9]}, tables.epoch);
+      tables.map_pte(root_a, bases[level], level, pointer | 64'h4);
+      if (tables.translate(root_a, pages[0], tables.epoch).fault != FAULT_PAGE)
+        fail($sformatf("%s: the reference gives no page fault", what));
+      wait_idle(what);
+      clear_counters();
+      walk_on_every_walker(pages, tables.line_at(root_a, bases[level], level), what);
+      read_counters(counts);
+      if (counts[COUNT_WALKS] != NUM_WALKERS || counts[COUNT_L2_READS] > (level + 1) * NUM_WALKERS)
+        fail($sformatf("%s: %0d walks and %0d L2 reads, expected %0d walks and at most %0d reads",
+                       what, counts[COUNT_WALKS], counts[COUNT_L2_READS], NUM_WALKERS,
+                       (level + 1) * NUM_WALKERS));
+      check_counters(what);
+    end
   endtask
 
   // A prefetch-buffer entry hits when its VPN and ASID match (specification, Prefetch
