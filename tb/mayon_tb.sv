@@ -1713,6 +1713,7 @@ module mayon_tb;
     merge_at_release();
     miss_queue_full();
     fill_bus_walkers();
+    release_after_fill();
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -2907,6 +2908,76 @@ module mayon_tb;
       fail($sformatf("fill bus hits: %0d TLB hits and %0d misses for two walked pages of bank 2, expected 2 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
     check_counters("fill bus hits");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // RELEASE AFTER THE OWN DEMAND FILL
+  // A walker is freed about 9 cycles after its own demand fill is written, and a new
+  // miss takes the lowest free walker (specification, Walkers and Allocation loop). The
+  // walkers are taken in turn: walker w walks P while walkers 0 to w-1 wait for held leaf
+  // lines, so P's TLB fill is the only one written. Once P is answered and its fill has
+  // had time to land, STATUS.busy_walkers must read w and the next miss, Q, must read its
+  // leaf line on walker w. Q's line is held in turn, so walker w stays busy for the next step.
+  localparam int RELEASE_MARGIN = 48;
+  localparam int RELEASE_WAIT = 1000;
+  localparam int RELEASE_HOLD = 4000;
+
+  task automatic release_after_fill();
+    logic [35:0] base;
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [45:0] held;
+    logic [31:0] status;
+    longint start;
+    string what;
+
+    base = DIRECTED_BASE + 36'h8000;
+    map_range(root_a, base, 512, 1);
+    write_ctrl(1, 0, 1);
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    probe(1, base + 36'h1FF);
+    wait_idle("before release after fill");
+
+    for (int w = 0; w < NUM_WALKERS; w++) begin
+      what = $sformatf("release after fill on walker %0d", w);
+      first = base + 36'(16 * w + w % 4);
+      second = first + 36'd8;
+      expect_exact(first);
+      lookup(w % 2, first);
+      start = cycle;
+      while (!answer_cycle.exists({ASID_A, first}) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+      if (!answer_cycle.exists({ASID_A, first})) begin
+        fail($sformatf("%s: no answer for %09h within %0d cycles", what, first, RELEASE_WAIT));
+        break;
+      end
+      expect_walker(w, tables.leaf_line(root_a, first), what);
+      wait_cycles(RELEASE_MARGIN);
+      read_status(status);
+      if (int'(status[12:8]) != w)
+        fail($sformatf("%s: STATUS shows %0d busy walkers after the fill, expected %0d",
+                       what, status[12:8], w));
+
+      held = tables.leaf_line(root_a, second);
+      l2.latency_for[held] = RELEASE_HOLD;
+      lookup(w % 2, second);
+      start = cycle;
+      while (!line_waiting(w, held) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+      if (!line_waiting(w, held)) begin
+        fail($sformatf("%s: the next miss did not read its leaf line on walker %0d", what, w));
+        break;
+      end
+    end
+
+    // every held line returns at once
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle + 2;
+    for (int w = 0; w < NUM_WALKERS; w++)
+      l2.latency_for.delete(tables.leaf_line(root_a, base + 36'(16 * w + 8)));
+    wait_idle("release after fill");
+    check_counters("release after fill");
     write_ctrl(1, 1, 1);
   endtask
 
