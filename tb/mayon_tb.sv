@@ -2914,68 +2914,84 @@ module mayon_tb;
   // RELEASE AFTER THE OWN DEMAND FILL
   // A walker is freed about 9 cycles after its own demand fill is written, and a new
   // miss takes the lowest free walker (specification, Walkers and Allocation loop). The
-  // walkers are taken in turn: walker w walks P while walkers 0 to w-1 wait for held leaf
-  // lines, so P's TLB fill is the only one written. Once P is answered and its fill has
-  // had time to land, STATUS.busy_walkers must read w and the next miss, Q, must read its
-  // leaf line on walker w. Q's line is held in turn, so walker w stays busy for the next step.
+  // walkers are taken in turn, with walkers 0 to w-1 waiting for held leaf lines, so the
+  // TLB fill of each walk on walker w is the only one written. Walker w walks one page of
+  // each bank, and once each is answered and its fill has had time to land,
+  // STATUS.busy_walkers must read w and the next miss must read its line on walker w.
+  // The last miss of each turn has its line held, so walker w stays busy for the next.
   localparam int RELEASE_MARGIN = 48;
   localparam int RELEASE_WAIT = 1000;
-  localparam int RELEASE_HOLD = 4000;
+  localparam int RELEASE_HOLD = 30000;
 
   task automatic release_after_fill();
     logic [35:0] base;
-    logic [35:0] first;
-    logic [35:0] second;
-    logic [45:0] held;
+    logic [35:0] page;
+    logic [45:0] line;
+    logic [45:0] held [$];
     logic [31:0] status;
     longint start;
+    bit lost;
     string what;
 
     base = DIRECTED_BASE + 36'h8000;
-    map_range(root_a, base, 512, 1);
+    map_range(root_a, base, 1024, 1);
     write_ctrl(1, 0, 1);
     l2.latency_min = 10;
     l2.latency_max = 30;
     probe(1, base + 36'h1FF);
+    probe(0, base + 36'h3FF);
     wait_idle("before release after fill");
 
-    for (int w = 0; w < NUM_WALKERS; w++) begin
+    lost = 0;
+    for (int w = 0; w < NUM_WALKERS && !lost; w++) begin
       what = $sformatf("release after fill on walker %0d", w);
-      first = base + 36'(16 * w + w % 4);
-      second = first + 36'd8;
-      expect_exact(first);
-      lookup(w % 2, first);
-      start = cycle;
-      while (!answer_cycle.exists({ASID_A, first}) && cycle - start < RELEASE_WAIT)
-        @(posedge clk);
-      if (!answer_cycle.exists({ASID_A, first})) begin
-        fail($sformatf("%s: no answer for %09h within %0d cycles", what, first, RELEASE_WAIT));
-        break;
-      end
-      expect_walker(w, tables.leaf_line(root_a, first), what);
-      wait_cycles(RELEASE_MARGIN);
-      read_status(status);
-      if (int'(status[12:8]) != w)
-        fail($sformatf("%s: STATUS shows %0d busy walkers after the fill, expected %0d",
-                       what, status[12:8], w));
 
-      held = tables.leaf_line(root_a, second);
-      l2.latency_for[held] = RELEASE_HOLD;
-      lookup(w % 2, second);
-      start = cycle;
-      while (!line_waiting(w, held) && cycle - start < RELEASE_WAIT)
-        @(posedge clk);
-      if (!line_waiting(w, held)) begin
-        fail($sformatf("%s: the next miss did not read its leaf line on walker %0d", what, w));
+      // one page of each bank
+      for (int bank = 0; bank < 4 && !lost; bank++) begin
+        page = base + 36'(40 * w + 9 * bank);
+        line = tables.leaf_line(root_a, page);
+        expect_exact(page);
+        lookup(w % 2, page);
+        start = cycle;
+        while (!answer_cycle.exists({ASID_A, page}) && cycle - start < RELEASE_WAIT)
+          @(posedge clk);
+        if (!answer_cycle.exists({ASID_A, page})) begin
+          fail($sformatf("%s: no answer for %09h within %0d cycles", what, page, RELEASE_WAIT));
+          lost = 1;
+          break;
+        end
+        expect_walker(w, line, $sformatf("%s, bank %0d", what, bank));
+        wait_cycles(RELEASE_MARGIN);
+        read_status(status);
+        if (int'(status[12:8]) != w) begin
+          fail($sformatf("%s: STATUS shows %0d busy walkers after the fill in bank %0d, expected %0d",
+                         what, status[12:8], bank, w));
+          lost = 1;
+        end
+      end
+      if (lost)
         break;
+
+      // the miss that keeps walker w busy
+      page = base + 36'(40 * w + 32);
+      line = tables.leaf_line(root_a, page);
+      l2.latency_for[line] = RELEASE_HOLD;
+      held.push_back(line);
+      lookup(w % 2, page);
+      start = cycle;
+      while (!line_waiting(w, line) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+      if (!line_waiting(w, line)) begin
+        fail($sformatf("%s: the miss after the fills did not read its line on walker %0d", what, w));
+        lost = 1;
       end
     end
 
     // every held line returns at once
     foreach (l2.lines[i])
       l2.lines[i].ready_cycle = cycle + 2;
-    for (int w = 0; w < NUM_WALKERS; w++)
-      l2.latency_for.delete(tables.leaf_line(root_a, base + 36'(16 * w + 8)));
+    foreach (held[i])
+      l2.latency_for.delete(held[i]);
     wait_idle("release after fill");
     check_counters("release after fill");
     write_ctrl(1, 1, 1);
