@@ -1713,6 +1713,7 @@ module mayon_tb;
     merge_at_release();
     miss_queue_full();
     fill_bus_walkers();
+    release_after_fill();
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -2330,6 +2331,8 @@ module mayon_tb;
 
     superpage_on_walker();
     prefetch_tag_bits();
+    superpage_every_walker();
+    reserved_every_walker();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2851,6 +2854,97 @@ module mayon_tb;
     check_counters("superpage on walker");
   endtask
 
+  // ONE LINE ON EVERY WALKER
+  // Sixteen misses issued together with every walker idle take all sixteen walkers
+  // (specification, Allocation loop). The line they share is held long enough for the
+  // last miss to start before the first walk ends, so each walker must have read it.
+  localparam int SHARED_LINE_LATENCY = 200;
+
+  task automatic walk_on_every_walker(logic [35:0] pages [NUM_WALKERS], logic [45:0] line, string what);
+    wait_idle(what);
+    l2.latency_for[line] = SHARED_LINE_LATENCY;
+    foreach (pages[i]) begin
+      expect_exact(pages[i]);
+      lookup(i % 2, pages[i]);
+    end
+    wait_idle(what);
+    l2.latency_for.delete(line);
+    for (int w = 0; w < NUM_WALKERS; w++)
+      expect_walker(w, line, what);
+  endtask
+
+  // pages below one PTE of level k, one per walker, in all four banks
+  function automatic void pages_below(logic [35:0] base, int level, output logic [35:0] pages [NUM_WALKERS]);
+    for (int i = 0; i < NUM_WALKERS; i++)
+      pages[i] = base + (36'(i) << (9 * (3 - level) - 4)) + 36'(i % 4);
+  endfunction
+
+  // SUPERPAGES ON EVERY WALKER
+  // Each walker decodes its own leaf, so an aligned and a misaligned superpage leaf at
+  // levels 0, 1 and 2 are each walked on all sixteen walkers. The aligned leaf must
+  // translate and the misaligned one must give a page fault (interface, Page tables).
+  task automatic superpage_every_walker();
+    logic [35:0] bases [3][2];
+    logic [39:0] leaves [3][2];
+    logic [35:0] pages [NUM_WALKERS];
+    string what;
+
+    bases = '{'{{9'h1C0, 27'h0}, {9'h1C8, 27'h0}},
+              '{{9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h048, 18'h0}},
+              '{{9'h1D0, 9'h100, 9'h040, 9'h0}, {9'h1D0, 9'h100, 9'h048, 9'h0}}};
+    leaves = '{'{40'h0B_1000_0000, 40'h0B_1800_0400},
+               '{40'h00_0C04_0000, 40'h00_0C08_0010},
+               '{40'h00_0D00_0200, 40'h00_0D00_0401}};
+    write_ctrl(1, 0, 1);
+    for (int level = 0; level < 3; level++)
+      for (int k = 0; k < 2; k++) begin
+        what = $sformatf("%s level-%0d superpage on every walker", k == 0 ? "aligned" : "misaligned", level);
+        tables.map_pte(root_a, bases[level][k], level, pte_leaf(leaves[level][k], 7'b1100011));
+        pages_below(bases[level][k], level, pages);
+        if (tables.translate(root_a, pages[0], tables.epoch).fault != (k == 0 ? FAULT_NONE : FAULT_PAGE))
+          fail($sformatf("%s: the reference gives the wrong outcome", what));
+        walk_on_every_walker(pages, tables.line_at(root_a, bases[level][k], level), what);
+      end
+    check_counters("superpages on every walker");
+  endtask
+
+  // RESERVED PTES ON EVERY WALKER
+  // A PTE with V and W set and R clear is reserved and gives a page fault at any level
+  // (interface, Page tables). The pages below each level-k PTE are mapped first, and then
+  // W is set in the pointer, so a walker that takes the PTE for a pointer reaches a
+  // translation. Every walker must fault at levels 0, 1 and 2, with no read below.
+  task automatic reserved_every_walker();
+    logic [35:0] bases [3];
+    logic [35:0] pages [NUM_WALKERS];
+    logic [39:0] parent;
+    logic [63:0] pointer;
+    logic [31:0] counts [12];
+    string what;
+
+    bases = '{{9'h1D8, 27'h0}, {9'h1D0, 9'h080, 18'h0}, {9'h1D0, 9'h100, 9'h080, 9'h0}};
+    write_ctrl(1, 0, 1);
+    for (int level = 0; level < 3; level++) begin
+      what = $sformatf("reserved level-%0d PTE on every walker", level);
+      pages_below(bases[level], level, pages);
+      foreach (pages[i])
+        tables.map_page(root_a, pages[i], page_ppn(pages[i], 1), page_perm(pages[i]));
+      parent = tables.table_for(root_a, bases[level], level);
+      pointer = tables.read_pte({parent, bases[level][35 - 9 * level -: 9]}, tables.epoch);
+      tables.map_pte(root_a, bases[level], level, pointer | 64'h4);
+      if (tables.translate(root_a, pages[0], tables.epoch).fault != FAULT_PAGE)
+        fail($sformatf("%s: the reference gives no page fault", what));
+      wait_idle(what);
+      clear_counters();
+      walk_on_every_walker(pages, tables.line_at(root_a, bases[level], level), what);
+      read_counters(counts);
+      if (counts[COUNT_WALKS] != NUM_WALKERS || counts[COUNT_L2_READS] > (level + 1) * NUM_WALKERS)
+        fail($sformatf("%s: %0d walks and %0d L2 reads, expected %0d walks and at most %0d reads",
+                       what, counts[COUNT_WALKS], counts[COUNT_L2_READS], NUM_WALKERS,
+                       (level + 1) * NUM_WALKERS));
+      check_counters(what);
+    end
+  endtask
+
   // A prefetch-buffer entry hits when its VPN and ASID match (specification, Prefetch
   // buffer), so every bit of the tag word must come back as written. After a predictor
   // reset every counter is 4 and every neighbour that translates is harvested
@@ -2920,6 +3014,92 @@ module mayon_tb;
       fail($sformatf("fill bus hits: %0d TLB hits and %0d misses for two walked pages of bank 2, expected 2 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES]));
     check_counters("fill bus hits");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // RELEASE AFTER THE OWN DEMAND FILL
+  // A walker is freed about 9 cycles after its own demand fill is written, and a new
+  // miss takes the lowest free walker (specification, Walkers and Allocation loop). The
+  // walkers are taken in turn, with walkers 0 to w-1 waiting for held leaf lines, so the
+  // TLB fill of each walk on walker w is the only one written. Walker w walks one page of
+  // each bank, and once each is answered and its fill has had time to land,
+  // STATUS.busy_walkers must read w and the next miss must read its line on walker w.
+  // The last miss of each turn has its line held, so walker w stays busy for the next.
+  localparam int RELEASE_MARGIN = 48;
+  localparam int RELEASE_WAIT = 1000;
+  localparam int RELEASE_HOLD = 30000;
+
+  task automatic release_after_fill();
+    logic [35:0] base;
+    logic [35:0] page;
+    logic [45:0] line;
+    logic [45:0] held [$];
+    logic [31:0] status;
+    longint start;
+    bit lost;
+    string what;
+
+    base = DIRECTED_BASE + 36'h8000;
+    map_range(root_a, base, 1024, 1);
+    write_ctrl(1, 0, 1);
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    probe(1, base + 36'h1FF);
+    probe(0, base + 36'h3FF);
+    wait_idle("before release after fill");
+
+    lost = 0;
+    for (int w = 0; w < NUM_WALKERS && !lost; w++) begin
+      what = $sformatf("release after fill on walker %0d", w);
+
+      // one page of each bank
+      for (int bank = 0; bank < 4 && !lost; bank++) begin
+        page = base + 36'(40 * w + 9 * bank);
+        line = tables.leaf_line(root_a, page);
+        expect_exact(page);
+        lookup(w % 2, page);
+        start = cycle;
+        while (!answer_cycle.exists({ASID_A, page}) && cycle - start < RELEASE_WAIT)
+          @(posedge clk);
+        if (!answer_cycle.exists({ASID_A, page})) begin
+          fail($sformatf("%s: no answer for %09h within %0d cycles", what, page, RELEASE_WAIT));
+          lost = 1;
+          break;
+        end
+        expect_walker(w, line, $sformatf("%s, bank %0d", what, bank));
+        wait_cycles(RELEASE_MARGIN);
+        read_status(status);
+        if (int'(status[12:8]) != w) begin
+          fail($sformatf("%s: STATUS shows %0d busy walkers after the fill in bank %0d, expected %0d",
+                         what, status[12:8], bank, w));
+          lost = 1;
+        end
+      end
+      if (lost)
+        break;
+
+      // the miss that keeps walker w busy
+      page = base + 36'(40 * w + 32);
+      line = tables.leaf_line(root_a, page);
+      l2.latency_for[line] = RELEASE_HOLD;
+      held.push_back(line);
+      lookup(w % 2, page);
+      start = cycle;
+      while (!line_waiting(w, line) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+      if (!line_waiting(w, line)) begin
+        fail($sformatf("%s: the miss after the fills did not read its line on walker %0d", what, w));
+        lost = 1;
+      end
+    end
+
+    // every held line returns at once
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle + 2;
+    foreach (held[i])
+      l2.latency_for.delete(held[i]);
+    wait_idle("release after fill");
+    check_counters("release after fill");
     write_ctrl(1, 1, 1);
   endtask
 
