@@ -173,7 +173,18 @@ named in the last column.
      - 0
      - 46,439 um2, 64%
      - `clone11.rst`_
+   * - clone-12
+     - clone-11's layout (same SHA-256) at c9f846a, 16 walkers
+     - ``RELEASE=1 make signoff``: both steppings SIGNOFF PASS at the release bars (B in a second run)
+     - +11.5
+     - 0
+     - +15.4
+     - 7,118 tracks, no edge short
+     - 0
+     - 46,439 um2, 64%
+     - `clone12.rst`_
 
+.. _clone12.rst: clone12.rst
 .. _clone11.rst: clone11.rst
 .. _clone10.rst: clone10.rst
 .. _clone9.rst: clone9.rst
