@@ -177,8 +177,16 @@ third draw, all / control       30 of 30 / 19 of 20        30 of 30 / 19 of 20
 ==============================  =========================  =========================
 
 Every one of these runs ended ``SIGNOFF PARTIAL``, as ``--only`` runs do, with
-all its checks passed (8 in clone-12's checkout, 5 in the draws). No whole
-run was made at this commit. The fixed draw's survivors are still 11, 104
+all its checks passed (8 in clone-12's checkout, 5 in the draws). Both whole
+runs were then made at this commit, side by side without ``--release`` and
+with nothing else on the machine, and passed::
+
+  signoff run signoff/mayon_mmu.toml -j 4     about 5,300 s
+  SIGNOFF PASS mayon_mmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/mayon_mmu_b.toml -j 4   about 5,300 s
+  SIGNOFF PASS mayon_mmu_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 25 of 25 in both. The fixed draw's survivors are still 11, 104
 and 108, and the third draw's only survivor is 101 in both steppings.
 
 ``make trace-compare`` in clone-12's checkout at commit 81dc568 passed with
