@@ -1,5 +1,5 @@
 diff --git a/tb/mayon_tb.sv b/tb/mayon_tb.sv
-index 6a7a7d3..2c47e2b 100644
+index 0f47d96..bf45f61 100644
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
 @@ -25,6 +25,10 @@ module mayon_tb;
@@ -324,7 +324,7 @@ index 6a7a7d3..2c47e2b 100644
    endtask
  
    // Port 0 hits every cycle on one page while walks of its own misses end.
-@@ -1897,7 +2171,7 @@ module mayon_tb;
+@@ -1899,7 +2173,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -333,7 +333,7 @@ index 6a7a7d3..2c47e2b 100644
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
      axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
      for (int i = 0; i < 12; i++)
-@@ -1914,12 +2188,12 @@ module mayon_tb;
+@@ -1916,12 +2190,12 @@ module mayon_tb;
          continue;
        axi_write(12'(1 << k), 32'h0);
        axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
@@ -349,7 +349,7 @@ index 6a7a7d3..2c47e2b 100644
      // the strobes are ignored
      axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
-@@ -1945,7 +2219,7 @@ module mayon_tb;
+@@ -1947,7 +2221,7 @@ module mayon_tb;
      // control reset in mid-traffic: the root and the walks stay
      control_reset(MIN_RESET);
      wait_cycles(300);
@@ -358,7 +358,7 @@ index 6a7a7d3..2c47e2b 100644
      axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
      axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
      axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
-@@ -1958,7 +2232,7 @@ module mayon_tb;
+@@ -1960,7 +2234,7 @@ module mayon_tb;
      // core reset alone with enable still set: nothing is accepted before a new ROOT
      core_reset(MIN_RESET);
      wait_init_done();
@@ -367,7 +367,7 @@ index 6a7a7d3..2c47e2b 100644
      axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
      axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
-@@ -2057,11 +2331,11 @@ module mayon_tb;
+@@ -2059,11 +2333,11 @@ module mayon_tb;
      core_reset_left = 100;
      for (int i = 0; i < 6; i++) begin
        axi_read(REG_STATUS, data);
@@ -381,7 +381,7 @@ index 6a7a7d3..2c47e2b 100644
      write_root(root_a);
      wait_cycles(1000);
      stop_traffic();
-@@ -2099,7 +2373,7 @@ module mayon_tb;
+@@ -2101,7 +2375,7 @@ module mayon_tb;
        control_hit = (kind != 0);
  
        if (write_op)
@@ -390,7 +390,7 @@ index 6a7a7d3..2c47e2b 100644
        else
          axi_read_start(REG_STATUS);
        wait_cycles(offset + 1);
-@@ -2130,7 +2404,7 @@ module mayon_tb;
+@@ -2132,7 +2406,7 @@ module mayon_tb;
          if (write_op)
            axi_read_start(REG_STATUS);
          else
@@ -399,7 +399,7 @@ index 6a7a7d3..2c47e2b 100644
        end
        if (write_op) begin
          axi_write_wait();
-@@ -2143,7 +2417,7 @@ module mayon_tb;
+@@ -2145,7 +2419,7 @@ module mayon_tb;
          @(posedge clk);
  
        if (control_hit) begin
@@ -408,7 +408,7 @@ index 6a7a7d3..2c47e2b 100644
        end
        if (core_hit) begin
          wait_init_done();
-@@ -2440,7 +2714,7 @@ module mayon_tb;
+@@ -2442,7 +2716,7 @@ module mayon_tb;
      write_ctrl(1, 1, 1, 0, 1);
      predictor.reset_counters();
      predictor.leaf_count = 0;
@@ -417,7 +417,7 @@ index 6a7a7d3..2c47e2b 100644
      clear_counters();
      sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
      $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
-@@ -2583,7 +2857,7 @@ module mayon_tb;
+@@ -2585,7 +2859,7 @@ module mayon_tb;
      // flush in mid-traffic
      for (int i = 0; i < 3; i++) begin
        write_ctrl(1, 1, 1, 1);

@@ -1714,6 +1714,8 @@ module mayon_tb;
     miss_queue_full();
     fill_bus_walkers();
     release_after_fill();
+    release_hold_every_walker(0);
+    release_hold_every_walker(1);
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -3100,6 +3102,147 @@ module mayon_tb;
       l2.latency_for.delete(held[i]);
     wait_idle("release after fill");
     check_counters("release after fill");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // HOLD BEFORE THE RELEASE ON EVERY WALKER
+  // A walker that faulted reports quiet once its walk is done, and one that translated
+  // only when its fills have been granted and 8 cycles have passed since its demand fill
+  // was written (specification, Walkers). A TLB fill is written no sooner than 3 cycles
+  // after it enters the bank's fill buffer (specification, TLB fills), so from the last
+  // beat of its leaf line a translating walk must hold its walker at least 11 cycles
+  // longer than a faulting one.
+  // Every other walker waits for a held line, so a miss that waits at the queue head
+  // takes walker w in the cycle it is released, and the first read of that miss marks
+  // the release. Walker w walks F, whose leaf is invalid, then T, then M, whose line is
+  // held for the next turn, each miss waiting behind the one before. The timing comes
+  // from the L2 pins alone, and a turn whose reads are not all on walker w fails. With
+  // prefetch on, every neighbour of each T must later answer from the prefetch buffer.
+  localparam int HOLD_AFTER_WRITE = 8;
+  localparam int FILL_WRITE_MIN = 3;
+  localparam int CHAIN_LATENCY = 20;
+
+  task automatic release_hold_every_walker(bit prefetch);
+    logic [35:0] base;
+    logic [35:0] chain [NUM_WALKERS][3];
+    logic [45:0] lines [3];
+    logic [45:0] held [$];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    int reads [3];
+    int after_fault;
+    int after_fill;
+    int holders;
+    longint start;
+    bit lost;
+    string what;
+
+    if (prefetch)
+      what = "hold before release with prefetch on";
+    else
+      what = "hold before release with prefetch off";
+    base = DIRECTED_BASE + (prefetch ? 36'hA400 : 36'hA000);
+    map_range(root_a, base, 512, 1);
+    for (int w = 0; w < NUM_WALKERS; w++)
+      for (int k = 0; k < 3; k++) begin
+        chain[w][k] = base + 36'(8 * (3 * w + k) + (w + 3 * k) % 8);
+        if (k == 0)
+          tables.map_pte(root_a, chain[w][k], 3, 64'h0);
+        expect_exact(chain[w][k]);
+        l2.latency_for[tables.leaf_line(root_a, chain[w][k])] = k == 2 ? RELEASE_HOLD : CHAIN_LATENCY;
+      end
+
+    // the level-3 pointer is cached, so each walk reads its leaf line alone
+    write_ctrl(1, 0, 1);
+    probe(1, base + 36'h1FF);
+    wait_idle(what);
+    write_ctrl(1, prefetch, 1, 0, prefetch);
+    journal_start();
+
+    // sixteen held walks on the last sixteen lines of the table
+    for (int i = 0; i < NUM_WALKERS; i++) begin
+      page = base + 36'(8 * (48 + i) + i % 4);
+      held.push_back(tables.leaf_line(root_a, page));
+      l2.latency_for[held[i]] = RELEASE_HOLD;
+      lookup(i % 2, page);
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      holders = 0;
+      for (int w = 0; w < NUM_WALKERS; w++)
+        foreach (held[i])
+          if (line_waiting(w, held[i])) begin
+            holders++;
+            break;
+          end
+    end while (holders < NUM_WALKERS && cycle - start < RELEASE_WAIT);
+    if (holders < NUM_WALKERS) begin
+      fail($sformatf("%s: only %0d walkers hold a line", what, holders));
+      lost = 1;
+    end else
+      lost = 0;
+
+    for (int w = 0; w < NUM_WALKERS && !lost; w++) begin
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = tables.leaf_line(root_a, chain[w][k]);
+        lookup(0, chain[w][k]);
+      end
+      while (port_queue[0].size() > 0 || head_valid[0])
+        @(posedge clk);
+      wait_cycles(8);
+      void'(release_line(w, cycle + 2));
+      start = cycle;
+      while (!line_waiting(w, lines[2]) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+
+      foreach (lines[k]) begin
+        reads[k] = first_read(lines[k]);
+        if (reads[k] < 0 || journal_reads[reads[k]].walker != w) begin
+          fail($sformatf("%s: walk %0d of turn %0d did not read its line on walker %0d, so the release cannot be timed",
+                         what, k, w, w));
+          lost = 1;
+        end
+      end
+      if (lost)
+        break;
+      after_fault = int'(journal_reads[reads[1]].sent - journal_reads[reads[0]].done);
+      after_fill = int'(journal_reads[reads[2]].sent - journal_reads[reads[1]].done);
+      if (w == 0 || trace_release)
+        note($sformatf("%s: walker %0d is taken %0d cycles after a faulting leaf line, %0d after a translating one",
+                       what, w, after_fault, after_fill));
+      if (after_fill < after_fault + HOLD_AFTER_WRITE + FILL_WRITE_MIN)
+        fail($sformatf("%s: walker %0d was taken %0d cycles after a translating leaf line and %0d after a faulting one, fewer than %0d cycles apart",
+                       what, w, after_fill, after_fault, HOLD_AFTER_WRITE + FILL_WRITE_MIN));
+    end
+
+    // every held line returns at once
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle + 2;
+    foreach (held[i])
+      l2.latency_for.delete(held[i]);
+    foreach (chain[w])
+      foreach (chain[w][k])
+        l2.latency_for.delete(tables.leaf_line(root_a, chain[w][k]));
+    journal_on = 0;
+    wait_idle(what);
+    check_counters(what);
+
+    if (prefetch && !lost) begin
+      clear_counters();
+      for (int w = 0; w < NUM_WALKERS; w++)
+        for (int j = 0; j < 8; j++) begin
+          page = {chain[w][1][35:3], 3'(j)};
+          if (page != chain[w][1])
+            lookup(j % 2, page);
+        end
+      wait_idle(what);
+      read_counters(counts);
+      if (counts[COUNT_PB_HITS] != 7 * NUM_WALKERS || counts[COUNT_MISSES] != 0)
+        fail($sformatf("%s: the neighbours of T gave %0d prefetch hits and %0d misses, expected %0d and 0",
+                       what, counts[COUNT_PB_HITS], counts[COUNT_MISSES], 7 * NUM_WALKERS));
+      check_counters(what);
+    end
     write_ctrl(1, 1, 1);
   endtask
 
