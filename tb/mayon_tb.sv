@@ -2881,32 +2881,78 @@ module mayon_tb;
       pages[i] = base + (36'(i) << (9 * (3 - level) - 4)) + 36'(i % 4);
   endfunction
 
+  // Misses issued together with every walker idle take walkers 0, 1, 2 and so on, each
+  // page's level-k line held until the last of them has started. Walker i must then have
+  // read the line of page i last.
+  task automatic walk_in_order(logic [35:0] pages [$], int level, string what);
+    logic [45:0] lines [$];
+    wait_idle(what);
+    foreach (pages[i]) begin
+      lines.push_back(tables.line_at(root_a, pages[i], level));
+      l2.latency_for[lines[i]] = SHARED_LINE_LATENCY;
+      expect_exact(pages[i]);
+      lookup(i % 2, pages[i]);
+    end
+    wait_idle(what);
+    foreach (lines[i]) begin
+      l2.latency_for.delete(lines[i]);
+      expect_walker(i, lines[i], what);
+    end
+  endtask
+
   // SUPERPAGES ON EVERY WALKER
-  // Each walker decodes its own leaf, so an aligned and a misaligned superpage leaf at
-  // levels 0, 1 and 2 are each walked on all sixteen walkers. The aligned leaf must
-  // translate and the misaligned one must give a page fault (interface, Page tables).
+  // Each walker decodes its own leaf, so an aligned superpage leaf at levels 0, 1 and 2 is
+  // walked on all sixteen walkers and must translate. A leaf at level k whose PPN has any
+  // bit below 9(3-k) set must give a page fault (interface, Page tables), so each of those
+  // 27, 18 and 9 bits is set alone in a leaf of its own. Walk j of level k takes bit
+  // j mod 9(3-k) on walker j mod 16, with at least sixteen walks per level, so every walker
+  // sees a misaligned leaf at each level.
+  localparam logic [8:0] MISALIGNED_ROOT_INDEX = 9'h180;
+  localparam logic [8:0] MISALIGNED_INDEX = 9'h0C0;
+  localparam logic [39:0] MISALIGNED_PPN [3] = '{40'h0C_0000_0000, 40'h00_0E00_0000, 40'h00_0F00_0000};
+
   task automatic superpage_every_walker();
-    logic [35:0] bases [3][2];
-    logic [39:0] leaves [3][2];
+    logic [35:0] bases [3];
+    logic [39:0] leaves [3];
     logic [35:0] pages [NUM_WALKERS];
+    logic [35:0] leaf;
+    logic [35:0] batch [$];
+    int bits;
+    int walks;
     string what;
 
-    bases = '{'{{9'h1C0, 27'h0}, {9'h1C8, 27'h0}},
-              '{{9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h048, 18'h0}},
-              '{{9'h1D0, 9'h100, 9'h040, 9'h0}, {9'h1D0, 9'h100, 9'h048, 9'h0}}};
-    leaves = '{'{40'h0B_1000_0000, 40'h0B_1800_0400},
-               '{40'h00_0C04_0000, 40'h00_0C08_0010},
-               '{40'h00_0D00_0200, 40'h00_0D00_0401}};
+    bases = '{{9'h1C0, 27'h0}, {9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h100, 9'h040, 9'h0}};
+    leaves = '{40'h0B_1000_0000, 40'h00_0C04_0000, 40'h00_0D00_0200};
     write_ctrl(1, 0, 1);
-    for (int level = 0; level < 3; level++)
-      for (int k = 0; k < 2; k++) begin
-        what = $sformatf("%s level-%0d superpage on every walker", k == 0 ? "aligned" : "misaligned", level);
-        tables.map_pte(root_a, bases[level][k], level, pte_leaf(leaves[level][k], 7'b1100011));
-        pages_below(bases[level][k], level, pages);
-        if (tables.translate(root_a, pages[0], tables.epoch).fault != (k == 0 ? FAULT_NONE : FAULT_PAGE))
-          fail($sformatf("%s: the reference gives the wrong outcome", what));
-        walk_on_every_walker(pages, tables.line_at(root_a, bases[level][k], level), what);
+    for (int level = 0; level < 3; level++) begin
+      what = $sformatf("aligned level-%0d superpage on every walker", level);
+      tables.map_pte(root_a, bases[level], level, pte_leaf(leaves[level], 7'b1100011));
+      pages_below(bases[level], level, pages);
+      if (tables.translate(root_a, pages[0], tables.epoch).fault != FAULT_NONE)
+        fail($sformatf("%s: the reference gives the wrong outcome", what));
+      walk_on_every_walker(pages, tables.line_at(root_a, bases[level], level), what);
+    end
+
+    for (int level = 0; level < 3; level++) begin
+      bits = 9 * (3 - level);
+      walks = bits > NUM_WALKERS ? bits : NUM_WALKERS;
+      what = $sformatf("misaligned level-%0d superpages, one PPN bit each", level);
+      for (int j = 0; j < walks; j++) begin
+        case (level)
+          0: leaf = {MISALIGNED_ROOT_INDEX + 9'(j), 27'h0};
+          1: leaf = {9'h1D0, MISALIGNED_INDEX + 9'(j), 18'h0};
+          default: leaf = {9'h1D0, 9'h100, MISALIGNED_INDEX + 9'(j), 9'h0};
+        endcase
+        tables.map_pte(root_a, leaf, level, pte_leaf(MISALIGNED_PPN[level] | (40'h1 << (j % bits)), 7'b1100011));
+        batch.push_back(leaf + (36'(j % 16) << (bits - 4)) + 36'(j % 4));
+        if (tables.translate(root_a, batch[$], tables.epoch).fault != FAULT_PAGE)
+          fail($sformatf("%s: the reference gives no page fault for bit %0d", what, j % bits));
+        if (batch.size() == NUM_WALKERS || j == walks - 1) begin
+          walk_in_order(batch, level, what);
+          batch.delete();
+        end
       end
+    end
     check_counters("superpages on every walker");
   endtask
 
