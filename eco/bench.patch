@@ -1,5 +1,5 @@
 diff --git a/tb/mayon_tb.sv b/tb/mayon_tb.sv
-index 47da9a0..a996c24 100644
+index 90a5abf..a609542 100644
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
 @@ -25,6 +25,10 @@ module mayon_tb;
@@ -426,3 +426,12 @@ index 47da9a0..a996c24 100644
        wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush");
        wait_cycles(random_range(200, 800));
      end
+@@ -4219,7 +4493,7 @@ module mayon_tb;
+ 
+     wait_init_done();
+     axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
+-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after resets in test mode");
++    axi_expect(REG_CTRL, 32'h0000_0036, 32'hFFFF_FFFF, "CTRL after resets in test mode");
+     write_root(root_a);
+     axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO in test mode");
+     write_ctrl(1, 1, 1);

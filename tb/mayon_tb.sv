@@ -4195,12 +4195,14 @@ module mayon_tb;
   // With test_mode set both resets bypass their synchronisers and clk_axi follows clk
   // (interface, Ports). Both resets are applied with test_mode rising under them, and the
   // block must then come up as after any reset: the init sweep ends, the link rises, and
-  // registers and lookups work. The mode is kept to the end of the run. The CTRL read
-  // leaves out fill_threshold, which stepping B resets to 3.
+  // registers and lookups work. CTRL is first written with every field away from its
+  // reset value, so the whole word must come back to it. The interface gives test_mode
+  // as static and no rule for its fall, so the mode is kept to the end of the run.
   task automatic test_mode_resets();
     longint released;
     logic [35:0] pages [$];
 
+    axi_write(REG_CTRL, 32'h0000_0001);
     core_reset_left = MIN_RESET;
     control_reset_left = MIN_RESET;
     wait_cycles(2);
@@ -4217,7 +4219,7 @@ module mayon_tb;
 
     wait_init_done();
     axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFCF, "CTRL after resets in test mode");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after resets in test mode");
     write_root(root_a);
     axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO in test mode");
     write_ctrl(1, 1, 1);
