@@ -1714,6 +1714,8 @@ module mayon_tb;
     miss_queue_full();
     fill_bus_walkers();
     release_after_fill();
+    release_hold_every_walker(0);
+    release_hold_every_walker(1);
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -2879,32 +2881,78 @@ module mayon_tb;
       pages[i] = base + (36'(i) << (9 * (3 - level) - 4)) + 36'(i % 4);
   endfunction
 
+  // Misses issued together with every walker idle take walkers 0, 1, 2 and so on, each
+  // page's level-k line held until the last of them has started. Walker i must then have
+  // read the line of page i last.
+  task automatic walk_in_order(logic [35:0] pages [$], int level, string what);
+    logic [45:0] lines [$];
+    wait_idle(what);
+    foreach (pages[i]) begin
+      lines.push_back(tables.line_at(root_a, pages[i], level));
+      l2.latency_for[lines[i]] = SHARED_LINE_LATENCY;
+      expect_exact(pages[i]);
+      lookup(i % 2, pages[i]);
+    end
+    wait_idle(what);
+    foreach (lines[i]) begin
+      l2.latency_for.delete(lines[i]);
+      expect_walker(i, lines[i], what);
+    end
+  endtask
+
   // SUPERPAGES ON EVERY WALKER
-  // Each walker decodes its own leaf, so an aligned and a misaligned superpage leaf at
-  // levels 0, 1 and 2 are each walked on all sixteen walkers. The aligned leaf must
-  // translate and the misaligned one must give a page fault (interface, Page tables).
+  // Each walker decodes its own leaf, so an aligned superpage leaf at levels 0, 1 and 2 is
+  // walked on all sixteen walkers and must translate. A leaf at level k whose PPN has any
+  // bit below 9(3-k) set must give a page fault (interface, Page tables), so each of those
+  // 27, 18 and 9 bits is set alone in a leaf of its own. Walk j of level k takes bit
+  // j mod 9(3-k) on walker j mod 16, with at least sixteen walks per level, so every walker
+  // sees a misaligned leaf at each level.
+  localparam logic [8:0] MISALIGNED_ROOT_INDEX = 9'h180;
+  localparam logic [8:0] MISALIGNED_INDEX = 9'h0C0;
+  localparam logic [39:0] MISALIGNED_PPN [3] = '{40'h0C_0000_0000, 40'h00_0E00_0000, 40'h00_0F00_0000};
+
   task automatic superpage_every_walker();
-    logic [35:0] bases [3][2];
-    logic [39:0] leaves [3][2];
+    logic [35:0] bases [3];
+    logic [39:0] leaves [3];
     logic [35:0] pages [NUM_WALKERS];
+    logic [35:0] leaf;
+    logic [35:0] batch [$];
+    int bits;
+    int walks;
     string what;
 
-    bases = '{'{{9'h1C0, 27'h0}, {9'h1C8, 27'h0}},
-              '{{9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h048, 18'h0}},
-              '{{9'h1D0, 9'h100, 9'h040, 9'h0}, {9'h1D0, 9'h100, 9'h048, 9'h0}}};
-    leaves = '{'{40'h0B_1000_0000, 40'h0B_1800_0400},
-               '{40'h00_0C04_0000, 40'h00_0C08_0010},
-               '{40'h00_0D00_0200, 40'h00_0D00_0401}};
+    bases = '{{9'h1C0, 27'h0}, {9'h1D0, 9'h040, 18'h0}, {9'h1D0, 9'h100, 9'h040, 9'h0}};
+    leaves = '{40'h0B_1000_0000, 40'h00_0C04_0000, 40'h00_0D00_0200};
     write_ctrl(1, 0, 1);
-    for (int level = 0; level < 3; level++)
-      for (int k = 0; k < 2; k++) begin
-        what = $sformatf("%s level-%0d superpage on every walker", k == 0 ? "aligned" : "misaligned", level);
-        tables.map_pte(root_a, bases[level][k], level, pte_leaf(leaves[level][k], 7'b1100011));
-        pages_below(bases[level][k], level, pages);
-        if (tables.translate(root_a, pages[0], tables.epoch).fault != (k == 0 ? FAULT_NONE : FAULT_PAGE))
-          fail($sformatf("%s: the reference gives the wrong outcome", what));
-        walk_on_every_walker(pages, tables.line_at(root_a, bases[level][k], level), what);
+    for (int level = 0; level < 3; level++) begin
+      what = $sformatf("aligned level-%0d superpage on every walker", level);
+      tables.map_pte(root_a, bases[level], level, pte_leaf(leaves[level], 7'b1100011));
+      pages_below(bases[level], level, pages);
+      if (tables.translate(root_a, pages[0], tables.epoch).fault != FAULT_NONE)
+        fail($sformatf("%s: the reference gives the wrong outcome", what));
+      walk_on_every_walker(pages, tables.line_at(root_a, bases[level], level), what);
+    end
+
+    for (int level = 0; level < 3; level++) begin
+      bits = 9 * (3 - level);
+      walks = bits > NUM_WALKERS ? bits : NUM_WALKERS;
+      what = $sformatf("misaligned level-%0d superpages, one PPN bit each", level);
+      for (int j = 0; j < walks; j++) begin
+        case (level)
+          0: leaf = {MISALIGNED_ROOT_INDEX + 9'(j), 27'h0};
+          1: leaf = {9'h1D0, MISALIGNED_INDEX + 9'(j), 18'h0};
+          default: leaf = {9'h1D0, 9'h100, MISALIGNED_INDEX + 9'(j), 9'h0};
+        endcase
+        tables.map_pte(root_a, leaf, level, pte_leaf(MISALIGNED_PPN[level] | (40'h1 << (j % bits)), 7'b1100011));
+        batch.push_back(leaf + (36'(j % 16) << (bits - 4)) + 36'(j % 4));
+        if (tables.translate(root_a, batch[$], tables.epoch).fault != FAULT_PAGE)
+          fail($sformatf("%s: the reference gives no page fault for bit %0d", what, j % bits));
+        if (batch.size() == NUM_WALKERS || j == walks - 1) begin
+          walk_in_order(batch, level, what);
+          batch.delete();
+        end
       end
+    end
     check_counters("superpages on every walker");
   endtask
 
@@ -3100,6 +3148,147 @@ module mayon_tb;
       l2.latency_for.delete(held[i]);
     wait_idle("release after fill");
     check_counters("release after fill");
+    write_ctrl(1, 1, 1);
+  endtask
+
+  // HOLD BEFORE THE RELEASE ON EVERY WALKER
+  // A walker that faulted reports quiet once its walk is done, and one that translated
+  // only when its fills have been granted and 8 cycles have passed since its demand fill
+  // was written (specification, Walkers). A TLB fill is written no sooner than 3 cycles
+  // after it enters the bank's fill buffer (specification, TLB fills), so from the last
+  // beat of its leaf line a translating walk must hold its walker at least 11 cycles
+  // longer than a faulting one.
+  // Every other walker waits for a held line, so a miss that waits at the queue head
+  // takes walker w in the cycle it is released, and the first read of that miss marks
+  // the release. Walker w walks F, whose leaf is invalid, then T, then M, whose line is
+  // held for the next turn, each miss waiting behind the one before. The timing comes
+  // from the L2 pins alone, and a turn whose reads are not all on walker w fails. With
+  // prefetch on, every neighbour of each T must later answer from the prefetch buffer.
+  localparam int HOLD_AFTER_WRITE = 8;
+  localparam int FILL_WRITE_MIN = 3;
+  localparam int CHAIN_LATENCY = 20;
+
+  task automatic release_hold_every_walker(bit prefetch);
+    logic [35:0] base;
+    logic [35:0] chain [NUM_WALKERS][3];
+    logic [45:0] lines [3];
+    logic [45:0] held [$];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    int reads [3];
+    int after_fault;
+    int after_fill;
+    int holders;
+    longint start;
+    bit lost;
+    string what;
+
+    if (prefetch)
+      what = "hold before release with prefetch on";
+    else
+      what = "hold before release with prefetch off";
+    base = DIRECTED_BASE + (prefetch ? 36'hA400 : 36'hA000);
+    map_range(root_a, base, 512, 1);
+    for (int w = 0; w < NUM_WALKERS; w++)
+      for (int k = 0; k < 3; k++) begin
+        chain[w][k] = base + 36'(8 * (3 * w + k) + (w + 3 * k) % 8);
+        if (k == 0)
+          tables.map_pte(root_a, chain[w][k], 3, 64'h0);
+        expect_exact(chain[w][k]);
+        l2.latency_for[tables.leaf_line(root_a, chain[w][k])] = k == 2 ? RELEASE_HOLD : CHAIN_LATENCY;
+      end
+
+    // the level-3 pointer is cached, so each walk reads its leaf line alone
+    write_ctrl(1, 0, 1);
+    probe(1, base + 36'h1FF);
+    wait_idle(what);
+    write_ctrl(1, prefetch, 1, 0, prefetch);
+    journal_start();
+
+    // sixteen held walks on the last sixteen lines of the table
+    for (int i = 0; i < NUM_WALKERS; i++) begin
+      page = base + 36'(8 * (48 + i) + i % 4);
+      held.push_back(tables.leaf_line(root_a, page));
+      l2.latency_for[held[i]] = RELEASE_HOLD;
+      lookup(i % 2, page);
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      holders = 0;
+      for (int w = 0; w < NUM_WALKERS; w++)
+        foreach (held[i])
+          if (line_waiting(w, held[i])) begin
+            holders++;
+            break;
+          end
+    end while (holders < NUM_WALKERS && cycle - start < RELEASE_WAIT);
+    if (holders < NUM_WALKERS) begin
+      fail($sformatf("%s: only %0d walkers hold a line", what, holders));
+      lost = 1;
+    end else
+      lost = 0;
+
+    for (int w = 0; w < NUM_WALKERS && !lost; w++) begin
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = tables.leaf_line(root_a, chain[w][k]);
+        lookup(0, chain[w][k]);
+      end
+      while (port_queue[0].size() > 0 || head_valid[0])
+        @(posedge clk);
+      wait_cycles(8);
+      void'(release_line(w, cycle + 2));
+      start = cycle;
+      while (!line_waiting(w, lines[2]) && cycle - start < RELEASE_WAIT)
+        @(posedge clk);
+
+      foreach (lines[k]) begin
+        reads[k] = first_read(lines[k]);
+        if (reads[k] < 0 || journal_reads[reads[k]].walker != w) begin
+          fail($sformatf("%s: walk %0d of turn %0d did not read its line on walker %0d, so the release cannot be timed",
+                         what, k, w, w));
+          lost = 1;
+        end
+      end
+      if (lost)
+        break;
+      after_fault = int'(journal_reads[reads[1]].sent - journal_reads[reads[0]].done);
+      after_fill = int'(journal_reads[reads[2]].sent - journal_reads[reads[1]].done);
+      if (w == 0 || trace_release)
+        note($sformatf("%s: walker %0d is taken %0d cycles after a faulting leaf line, %0d after a translating one",
+                       what, w, after_fault, after_fill));
+      if (after_fill < after_fault + HOLD_AFTER_WRITE + FILL_WRITE_MIN)
+        fail($sformatf("%s: walker %0d was taken %0d cycles after a translating leaf line and %0d after a faulting one, fewer than %0d cycles apart",
+                       what, w, after_fill, after_fault, HOLD_AFTER_WRITE + FILL_WRITE_MIN));
+    end
+
+    // every held line returns at once
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle + 2;
+    foreach (held[i])
+      l2.latency_for.delete(held[i]);
+    foreach (chain[w])
+      foreach (chain[w][k])
+        l2.latency_for.delete(tables.leaf_line(root_a, chain[w][k]));
+    journal_on = 0;
+    wait_idle(what);
+    check_counters(what);
+
+    if (prefetch && !lost) begin
+      clear_counters();
+      for (int w = 0; w < NUM_WALKERS; w++)
+        for (int j = 0; j < 8; j++) begin
+          page = {chain[w][1][35:3], 3'(j)};
+          if (page != chain[w][1])
+            lookup(j % 2, page);
+        end
+      wait_idle(what);
+      read_counters(counts);
+      if (counts[COUNT_PB_HITS] != 7 * NUM_WALKERS || counts[COUNT_MISSES] != 0)
+        fail($sformatf("%s: the neighbours of T gave %0d prefetch hits and %0d misses, expected %0d and 0",
+                       what, counts[COUNT_PB_HITS], counts[COUNT_MISSES], 7 * NUM_WALKERS));
+      check_counters(what);
+    end
     write_ctrl(1, 1, 1);
   endtask
 
@@ -4006,12 +4195,14 @@ module mayon_tb;
   // With test_mode set both resets bypass their synchronisers and clk_axi follows clk
   // (interface, Ports). Both resets are applied with test_mode rising under them, and the
   // block must then come up as after any reset: the init sweep ends, the link rises, and
-  // registers and lookups work. The mode is kept to the end of the run. The CTRL read
-  // leaves out fill_threshold, which stepping B resets to 3.
+  // registers and lookups work. CTRL is first written with every field away from its
+  // reset value, so the whole word must come back to it. The interface gives test_mode
+  // as static and no rule for its fall, so the mode is kept to the end of the run.
   task automatic test_mode_resets();
     longint released;
     logic [35:0] pages [$];
 
+    axi_write(REG_CTRL, 32'h0000_0001);
     core_reset_left = MIN_RESET;
     control_reset_left = MIN_RESET;
     wait_cycles(2);
@@ -4028,7 +4219,7 @@ module mayon_tb;
 
     wait_init_done();
     axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
-    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFCF, "CTRL after resets in test mode");
+    axi_expect(REG_CTRL, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after resets in test mode");
     write_root(root_a);
     axi_expect(REG_ROOT_LO, root_a[31:0], 32'hFFFF_FFFF, "ROOT_LO in test mode");
     write_ctrl(1, 1, 1);
