@@ -2333,6 +2333,7 @@ module mayon_tb;
     prefetch_tag_bits();
     superpage_every_walker();
     reserved_every_walker();
+    prefetch_data_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -2974,6 +2975,57 @@ module mayon_tb;
       fail($sformatf("prefetch tag bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 7, 7, 1 and 0",
                      counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
     check_counters("prefetch tag bits");
+    write_ctrl(1, 0, 1);
+  endtask
+
+  // PREFETCH DATA WORD
+  // A prefetch-buffer hit returns the PPN and permissions of its data word, and a word
+  // whose parity fails does not hit (specification, Prefetch buffer). Two lines are
+  // harvested after a predictor reset, with the neighbours' PPN and permissions in a
+  // pattern and its complement, so that every bank's data macro is written with each
+  // bit at 0 and at 1. All fourteen neighbours must answer from the prefetch buffer with
+  // the walked translation and no parity error.
+  localparam logic [39:0] DATA_PATTERN = 40'h96_5A3C_C3A5;
+  localparam logic [6:0] PERM_PATTERN = 7'b1101010;      // R W U A, complement X G D
+
+  task automatic prefetch_data_bits();
+    logic [35:0] lines [2];
+    int demand [2];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    bit complement;
+
+    lines[0] = DIRECTED_BASE + 36'h0_0000_A040;
+    lines[1] = DIRECTED_BASE + 36'h0_0000_A048;
+    demand[0] = 0;
+    demand[1] = 5;
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < 8; j++) begin
+        page = lines[k] + 36'(j);
+        complement = k == 0 ? j >= 5 : j % 2 == 0;
+        tables.map_page(root_a, page, complement ? ~DATA_PATTERN : DATA_PATTERN,
+                        complement ? ~PERM_PATTERN : PERM_PATTERN);
+        expect_exact(page);
+      end
+
+    wait_idle("prefetch data bits");
+    clear_counters();
+    for (int k = 0; k < 2; k++) begin
+      write_ctrl(1, 1, 1, 0, 1);
+      wait_idle("prefetch data bits");
+      probe(k, lines[k] + 36'(demand[k]));
+      wait_idle("prefetch data harvest");
+      for (int j = 0; j < 8; j++)
+        if (j != demand[k])
+          lookup(j % 2, lines[k] + 36'(j));
+      wait_idle("prefetch data bits");
+    end
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 14 || counts[COUNT_PB_HITS] != 14 || counts[COUNT_MISSES] != 2 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("prefetch data bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 14, 14, 2 and 0",
+                     counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
+    check_counters("prefetch data bits");
     write_ctrl(1, 0, 1);
   endtask
 
