@@ -2334,6 +2334,7 @@ module mayon_tb;
     superpage_every_walker();
     reserved_every_walker();
     prefetch_data_bits();
+    tlb_entry_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -3027,6 +3028,86 @@ module mayon_tb;
                      counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
     check_counters("prefetch data bits");
     write_ctrl(1, 0, 1);
+  endtask
+
+  // TLB ENTRY FIELDS IN EVERY WAY
+  // A TLB hit returns the PPN and permissions of its entry, and the entry hits only on its
+  // own tag and ASID or with G set (specification, TLB entry). After a flush, four pages
+  // of one set are walked one after another, so they take ways 0 to 3 in turn (lowest
+  // invalid way). This is done in three sets of each half of every bank. The n-th page of
+  // the second set holds the complement of the tag, ASID, PPN and permissions of the n-th
+  // page of the first, so every macro is written with each of these bits at 0 and at 1
+  // in every way, for any fixed order in which an empty set gives out its ways. The third
+  // set holds global pages. Every page must then hit in the TLB with the walked
+  // translation, which shows that all four pages of each set are held, and each global
+  // page must also hit under another ASID.
+  localparam logic [26:0] ENTRY_TAGS [4] = '{27'h000_0000, 27'h7FF_FFFF, 27'h555_5555, 27'h2AA_AAAA};
+  localparam logic [15:0] ENTRY_ASIDS [4] = '{16'h0000, 16'hFFFF, 16'h00FF, 16'hFF00};
+  localparam int ENTRY_ROW = 48;
+  localparam int ENTRY_ROUNDS = 3;                      // pattern, complement, global
+
+  function automatic logic [35:0] entry_page(int bank, int half, int round, int way);
+    logic [26:0] tag;
+    tag = round == 1 ? ~ENTRY_TAGS[way] : ENTRY_TAGS[way];
+    return {tag, 1'(half), 6'(ENTRY_ROW + round), 2'(bank)};
+  endfunction
+
+  function automatic logic [15:0] entry_asid(int round, int way);
+    return round == 1 ? ~ENTRY_ASIDS[way] : ENTRY_ASIDS[way];
+  endfunction
+
+  task automatic fill_entry_sets();
+    logic [35:0] page;
+    bit complement;
+
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < ENTRY_ROUNDS; round++)
+          for (int way = 0; way < 4; way++) begin
+            page = entry_page(bank, half, round, way);
+            complement = (round + way) % 2 == 1;
+            if (round == 2)
+              tables.map_page(root_a, page, page_ppn(page, 6), 7'b1100110);
+            else
+              tables.map_page(root_a, page, complement ? ~DATA_PATTERN : DATA_PATTERN,
+                              complement ? 7'b0010001 : PERM_PATTERN);
+            expect_exact(page, entry_asid(round, way));
+          end
+
+    write_ctrl(1, 0, 1, 1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush before TLB entry bits");
+    reference_flushed();
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++)
+          for (int round = 0; round < ENTRY_ROUNDS; round++)
+            lookup((bank + half) % 2, entry_page(bank, half, round, way), entry_asid(round, way));
+      wait_idle("TLB entry fill");
+    end
+  endtask
+
+  task automatic tlb_entry_bits();
+    logic [31:0] counts [12];
+
+    fill_entry_sets();
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < ENTRY_ROUNDS; round++)
+          for (int way = 0; way < 4; way++)
+            lookup(way % 2, entry_page(bank, half, round, way), entry_asid(round, way));
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int way = 0; way < 4; way++) begin
+          expect_exact(entry_page(bank, half, 2, way), ASID_C);
+          lookup(half, entry_page(bank, half, 2, way), ASID_C);
+        end
+    wait_idle("TLB entry bits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 32 * ENTRY_ROUNDS + 32 || counts[COUNT_MISSES] != 0 || counts[COUNT_PARITY] != 0)
+      fail($sformatf("TLB entry bits: %0d TLB hits, %0d misses, %0d parity errors, expected %0d, 0 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY], 32 * ENTRY_ROUNDS + 32));
+    check_counters("TLB entry bits");
   endtask
 
   // Each bank's fill arbiter carries the PPN the walker read into the TLB (specification,
