@@ -2335,6 +2335,7 @@ module mayon_tb;
     reserved_every_walker();
     prefetch_data_bits();
     tlb_entry_bits();
+    tlb_asid_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -3108,6 +3109,60 @@ module mayon_tb;
       fail($sformatf("TLB entry bits: %0d TLB hits, %0d misses, %0d parity errors, expected %0d, 0 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY], 32 * ENTRY_ROUNDS + 32));
     check_counters("TLB entry bits");
+  endtask
+
+  // ASID COMPARE IN EVERY WAY
+  // An entry that is not global hits only a lookup of its own ASID (specification, TLB
+  // entry). The sets that tlb_entry_bits left hold, in each way, an ASID and its
+  // complement, so a lookup of each page with one ASID bit inverted tests every bit of
+  // every way's compare at 0 and at 1. ROOT then points to an empty table with the walk
+  // cache off, so each of these lookups must miss and take a page fault, and nothing is
+  // filled that could move the sets. The global pages must still hit.
+  task automatic tlb_asid_bits();
+    logic [39:0] empty_root;
+    logic [35:0] page;
+    logic [15:0] asid;
+    xlate_t answer;
+    logic [31:0] counts [12];
+
+    empty_root = tables.new_table();
+    write_ctrl(0, 0, 0);
+    wait_idle("ASID bits");
+    write_root(empty_root);
+    write_ctrl(1, 0, 0);
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < 2; round++)
+          for (int way = 0; way < 4; way++)
+            for (int bit_index = 0; bit_index < 16; bit_index++) begin
+              page = entry_page(bank, half, round, way);
+              asid = entry_asid(round, way) ^ (16'd1 << bit_index);
+              answer = tables.translate(empty_root, page, tables.epoch);
+              if (answer.fault != FAULT_PAGE)
+                fail($sformatf("ASID bits: the reference gives no page fault for %09h", page));
+              strict_answer[{asid, page}] = answer;
+              lookup(bit_index % 2, page, asid);
+            end
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int way = 0; way < 4; way++) begin
+          page = entry_page(bank, half, 2, way);
+          strict_answer[{ASID_B, page}] = tables.translate(root_a, page, tables.epoch);
+          lookup(way % 2, page, ASID_B);
+        end
+    wait_idle("ASID bits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 32 || counts[COUNT_MISSES] != 1024 || counts[COUNT_PB_HITS] != 0 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("ASID bits: %0d TLB hits, %0d misses, %0d prefetch hits, %0d parity errors, expected 32, 1024, 0 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PB_HITS], counts[COUNT_PARITY]));
+    check_counters("ASID bits");
+
+    write_ctrl(0, 0, 1);
+    wait_idle("ASID bits");
+    write_root(root_a);
+    write_ctrl(1, 0, 1);
   endtask
 
   // Each bank's fill arbiter carries the PPN the walker read into the TLB (specification,
