@@ -2335,6 +2335,9 @@ module mayon_tb;
     prefetch_tag_bits();
     superpage_every_walker();
     reserved_every_walker();
+    prefetch_data_bits();
+    tlb_entry_bits();
+    tlb_asid_bits();
   endtask
 
   // Two misses to X in consecutive cycles share one walk whose leaf line
@@ -3022,6 +3025,191 @@ module mayon_tb;
       fail($sformatf("prefetch tag bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 7, 7, 1 and 0",
                      counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
     check_counters("prefetch tag bits");
+    write_ctrl(1, 0, 1);
+  endtask
+
+  // PREFETCH DATA WORD
+  // A prefetch-buffer hit returns the PPN and permissions of its data word, and a word
+  // whose parity fails does not hit (specification, Prefetch buffer). Two lines are
+  // harvested after a predictor reset, with the neighbours' PPN and permissions in a
+  // pattern and its complement, so that every bank's data macro is written with each
+  // bit at 0 and at 1. All fourteen neighbours must answer from the prefetch buffer with
+  // the walked translation and no parity error.
+  localparam logic [39:0] DATA_PATTERN = 40'h96_5A3C_C3A5;
+  localparam logic [6:0] PERM_PATTERN = 7'b1101010;      // R W U A, complement X G D
+
+  task automatic prefetch_data_bits();
+    logic [35:0] lines [2];
+    int demand [2];
+    logic [35:0] page;
+    logic [31:0] counts [12];
+    bit complement;
+
+    lines[0] = DIRECTED_BASE + 36'h0_0000_A040;
+    lines[1] = DIRECTED_BASE + 36'h0_0000_A048;
+    demand[0] = 0;
+    demand[1] = 5;
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < 8; j++) begin
+        page = lines[k] + 36'(j);
+        complement = k == 0 ? j >= 5 : j % 2 == 0;
+        tables.map_page(root_a, page, complement ? ~DATA_PATTERN : DATA_PATTERN,
+                        complement ? ~PERM_PATTERN : PERM_PATTERN);
+        expect_exact(page);
+      end
+
+    wait_idle("prefetch data bits");
+    clear_counters();
+    for (int k = 0; k < 2; k++) begin
+      write_ctrl(1, 1, 1, 0, 1);
+      wait_idle("prefetch data bits");
+      probe(k, lines[k] + 36'(demand[k]));
+      wait_idle("prefetch data harvest");
+      for (int j = 0; j < 8; j++)
+        if (j != demand[k])
+          lookup(j % 2, lines[k] + 36'(j));
+      wait_idle("prefetch data bits");
+    end
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 14 || counts[COUNT_PB_HITS] != 14 || counts[COUNT_MISSES] != 2 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("prefetch data bits: %0d prefetch fills, %0d prefetch hits, %0d misses, %0d parity errors, expected 14, 14, 2 and 0",
+                     counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY]));
+    check_counters("prefetch data bits");
+    write_ctrl(1, 0, 1);
+  endtask
+
+  // TLB ENTRY FIELDS IN EVERY WAY
+  // A TLB hit returns the PPN and permissions of its entry, and the entry hits only on its
+  // own tag and ASID or with G set (specification, TLB entry). After a flush, four pages
+  // of one set are walked one after another, so they take ways 0 to 3 in turn (lowest
+  // invalid way). This is done in three sets of each half of every bank. The n-th page of
+  // the second set holds the complement of the tag, ASID, PPN and permissions of the n-th
+  // page of the first, so every macro is written with each of these bits at 0 and at 1
+  // in every way, for any fixed order in which an empty set gives out its ways. The third
+  // set holds global pages. Every page must then hit in the TLB with the walked
+  // translation, which shows that all four pages of each set are held, and each global
+  // page must also hit under another ASID.
+  localparam logic [26:0] ENTRY_TAGS [4] = '{27'h000_0000, 27'h7FF_FFFF, 27'h555_5555, 27'h2AA_AAAA};
+  localparam logic [15:0] ENTRY_ASIDS [4] = '{16'h0000, 16'hFFFF, 16'h00FF, 16'hFF00};
+  localparam int ENTRY_ROW = 48;
+  localparam int ENTRY_ROUNDS = 3;                      // pattern, complement, global
+
+  function automatic logic [35:0] entry_page(int bank, int half, int round, int way);
+    logic [26:0] tag;
+    tag = round == 1 ? ~ENTRY_TAGS[way] : ENTRY_TAGS[way];
+    return {tag, 1'(half), 6'(ENTRY_ROW + round), 2'(bank)};
+  endfunction
+
+  function automatic logic [15:0] entry_asid(int round, int way);
+    return round == 1 ? ~ENTRY_ASIDS[way] : ENTRY_ASIDS[way];
+  endfunction
+
+  task automatic fill_entry_sets();
+    logic [35:0] page;
+    bit complement;
+
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < ENTRY_ROUNDS; round++)
+          for (int way = 0; way < 4; way++) begin
+            page = entry_page(bank, half, round, way);
+            complement = (round + way) % 2 == 1;
+            if (round == 2)
+              tables.map_page(root_a, page, page_ppn(page, 6), 7'b1100110);
+            else
+              tables.map_page(root_a, page, complement ? ~DATA_PATTERN : DATA_PATTERN,
+                              complement ? 7'b0010001 : PERM_PATTERN);
+            expect_exact(page, entry_asid(round, way));
+          end
+
+    write_ctrl(1, 0, 1, 1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush before TLB entry bits");
+    reference_flushed();
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++)
+          for (int round = 0; round < ENTRY_ROUNDS; round++)
+            lookup((bank + half) % 2, entry_page(bank, half, round, way), entry_asid(round, way));
+      wait_idle("TLB entry fill");
+    end
+  endtask
+
+  task automatic tlb_entry_bits();
+    logic [31:0] counts [12];
+
+    fill_entry_sets();
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < ENTRY_ROUNDS; round++)
+          for (int way = 0; way < 4; way++)
+            lookup(way % 2, entry_page(bank, half, round, way), entry_asid(round, way));
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int way = 0; way < 4; way++) begin
+          expect_exact(entry_page(bank, half, 2, way), ASID_C);
+          lookup(half, entry_page(bank, half, 2, way), ASID_C);
+        end
+    wait_idle("TLB entry bits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 32 * ENTRY_ROUNDS + 32 || counts[COUNT_MISSES] != 0 || counts[COUNT_PARITY] != 0)
+      fail($sformatf("TLB entry bits: %0d TLB hits, %0d misses, %0d parity errors, expected %0d, 0 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PARITY], 32 * ENTRY_ROUNDS + 32));
+    check_counters("TLB entry bits");
+  endtask
+
+  // ASID COMPARE IN EVERY WAY
+  // An entry that is not global hits only a lookup of its own ASID (specification, TLB
+  // entry). The sets that tlb_entry_bits left hold, in each way, an ASID and its
+  // complement, so a lookup of each page with one ASID bit inverted tests every bit of
+  // every way's compare at 0 and at 1. ROOT then points to an empty table with the walk
+  // cache off, so each of these lookups must miss and take a page fault, and nothing is
+  // filled that could move the sets. The global pages must still hit.
+  task automatic tlb_asid_bits();
+    logic [39:0] empty_root;
+    logic [35:0] page;
+    logic [15:0] asid;
+    xlate_t answer;
+    logic [31:0] counts [12];
+
+    empty_root = tables.new_table();
+    write_ctrl(0, 0, 0);
+    wait_idle("ASID bits");
+    write_root(empty_root);
+    write_ctrl(1, 0, 0);
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < 2; round++)
+          for (int way = 0; way < 4; way++)
+            for (int bit_index = 0; bit_index < 16; bit_index++) begin
+              page = entry_page(bank, half, round, way);
+              asid = entry_asid(round, way) ^ (16'd1 << bit_index);
+              answer = tables.translate(empty_root, page, tables.epoch);
+              if (answer.fault != FAULT_PAGE)
+                fail($sformatf("ASID bits: the reference gives no page fault for %09h", page));
+              strict_answer[{asid, page}] = answer;
+              lookup(bit_index % 2, page, asid);
+            end
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int way = 0; way < 4; way++) begin
+          page = entry_page(bank, half, 2, way);
+          strict_answer[{ASID_B, page}] = tables.translate(root_a, page, tables.epoch);
+          lookup(way % 2, page, ASID_B);
+        end
+    wait_idle("ASID bits");
+    read_counters(counts);
+    if (counts[COUNT_TLB_HITS] != 32 || counts[COUNT_MISSES] != 1024 || counts[COUNT_PB_HITS] != 0 ||
+        counts[COUNT_PARITY] != 0)
+      fail($sformatf("ASID bits: %0d TLB hits, %0d misses, %0d prefetch hits, %0d parity errors, expected 32, 1024, 0 and 0",
+                     counts[COUNT_TLB_HITS], counts[COUNT_MISSES], counts[COUNT_PB_HITS], counts[COUNT_PARITY]));
+    check_counters("ASID bits");
+
+    write_ctrl(0, 0, 1);
+    wait_idle("ASID bits");
+    write_root(root_a);
     write_ctrl(1, 0, 1);
   endtask
 
