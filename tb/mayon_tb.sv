@@ -2643,6 +2643,7 @@ module mayon_tb;
     check_counters("flush");
 
     credit_saturation();
+    flush_during_sweeps();
   endtask
 
   // NO PAGE TWICE IN ONE SET
@@ -4232,6 +4233,74 @@ module mayon_tb;
     wait_idle("credit saturation");
     write_ctrl(1, 1, 1);
     check_counters("credit saturation");
+  endtask
+
+  // FLUSH WRITTEN DURING A SWEEP
+  // A flush written during a sweep is not served by it and gets a drain and sweep of its own,
+  // with flush_busy set until that second sweep ends. l2_link_up is 0 during each sweep, so
+  // after such a flush the link must come up, fall for the second sweep and come up again.
+  // The flush is written during the init sweep after a core reset and during the sweep of an
+  // earlier flush.
+  localparam int SWEEP_WAIT = 2000;
+
+  task automatic link_edge(bit level, string what, output bit reached);
+    longint start;
+    start = cycle;
+    while (l2_link_up != level && cycle - start < SWEEP_WAIT)
+      @(posedge clk);
+    reached = l2_link_up == level;
+    if (!reached)
+      fail($sformatf("%s: l2_link_up not %0d after %0d cycles", what, level, SWEEP_WAIT));
+  endtask
+
+  task automatic flush_in_sweep(bit init, string what);
+    logic [31:0] status;
+    bit reached;
+
+    wait_idle(what);
+    if (init) begin
+      core_reset(MIN_RESET);
+      wait_cycles(16);
+    end else begin
+      write_ctrl(1, 1, 1, 1);
+      link_edge(0, what, reached);
+      if (!reached)
+        return;
+    end
+    write_ctrl(1, 1, 1, 1);
+    if (l2_link_up) begin
+      fail($sformatf("%s: the sweep ended before the flush was written", what));
+      return;
+    end
+
+    // end of the sweep under way
+    link_edge(1, what, reached);
+    if (!reached)
+      return;
+    read_status(status);
+    if (!status[STATUS_FLUSH_BUSY])
+      fail($sformatf("%s: flush_busy clear after the sweep that was running when the flush was written (STATUS %08h)",
+                     what, status));
+
+    // a sweep of its own
+    link_edge(0, $sformatf("%s, second sweep", what), reached);
+    if (!reached)
+      return;
+    link_edge(1, $sformatf("%s, second sweep", what), reached);
+    wait_status(STATUS_FLUSH_BUSY, 0, 200, what);
+    if (init) begin
+      write_root(root_a);
+      write_ctrl(1, 1, 1);
+    end
+    reference_flushed();
+  endtask
+
+  task automatic flush_during_sweeps();
+    flush_in_sweep(1, "flush during the init sweep");
+    flush_in_sweep(0, "flush during a flush sweep");
+    probe(0, HOT_BASE);
+    probe(1, HOT_BASE + 36'h1);
+    wait_idle("flush during sweeps");
   endtask
 
   // ASID ACROSS THE PORTS
