@@ -2465,6 +2465,7 @@ module mayon_tb;
 
     harvest_by_high_walker();
     predictor_reset_counters();
+    core_reset_counters();
   endtask
 
   // PREDICTOR RESET OF EVERY COUNTER
@@ -2567,6 +2568,69 @@ module mayon_tb;
     for (int d = -7; d <= 7; d++)
       if (d != 0 && !below[d + 7])
         fail($sformatf("predictor reset: counter %0d was never below 4 at a reset, so its reset is untested", d));
+  endtask
+
+  // CORE RESET OF THE PREDICTOR COUNTERS
+  // The core reset sets the 14 counters to 4 and clears the leaf count, as predictor_reset
+  // does. The rounds above are repeated with a core reset in place of the predictor reset.
+  // One distance saturates twice, which leaves the other counters below 4 at the reset, and
+  // the three leaves after it must harvest 21 neighbours.
+  task automatic core_reset_round(string what, inout bit below [15]);
+    logic [35:0] leaves [3];
+    logic [31:0] counts [12];
+    int predicted;
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && predictor.counter[d + 7] < 4)
+        below[d + 7] = 1;
+    core_reset(MIN_RESET);
+    wait_init_done();
+    write_root(root_a);
+    write_ctrl(1, 1, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+
+    leaves = '{RESET_LINES + 36'(8 * reset_line + 3), RESET_LINES + 36'(8 * reset_line + 8),
+               RESET_LINES + 36'(8 * reset_line + 23)};
+    reset_line += 3;
+    predicted = 0;
+    foreach (leaves[i]) begin
+      predicted += predictor.lookup(leaves[i]);
+      probe(i % 2, leaves[i]);
+      wait_idle(what);
+    end
+    for (int j = 1; j < 8; j++) begin
+      predicted += predictor.lookup(leaves[1] + 36'(j));
+      probe(0, leaves[1] + 36'(j));
+      predicted += predictor.lookup(leaves[2] - 36'(j));
+      probe(1, leaves[2] - 36'(j));
+    end
+    wait_idle(what);
+    read_counters(counts);
+    if (counts[COUNT_PB_FILLS] != 21 || counts[COUNT_PB_HITS] != 14 || counts[COUNT_WALKS] != 3 ||
+        predicted != 14)
+      fail($sformatf("%s: %0d prefetch fills, %0d prefetch hits and %0d walks, expected 21, 14 and 3 (model %0d hits)",
+                     what, counts[COUNT_PB_FILLS], counts[COUNT_PB_HITS], counts[COUNT_WALKS], predicted));
+    check_counters(what);
+  endtask
+
+  task automatic core_reset_counters();
+    bit below [15];
+
+    map_range(root_a, RESET_LINES + 36'd512, 512, 1);
+    foreach (below[i])
+      below[i] = 0;
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    saturate_distance(1, "saturating +1 before a core reset");
+    core_reset_round("core reset after +1 saturated", below);
+    saturate_distance(2, "saturating +2 before a core reset");
+    core_reset_round("core reset after +2 saturated", below);
+
+    for (int d = -7; d <= 7; d++)
+      if (d != 0 && !below[d + 7])
+        fail($sformatf("core reset: counter %0d was never below 4 at a reset, so its reset is untested", d));
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
