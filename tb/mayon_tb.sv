@@ -2466,6 +2466,7 @@ module mayon_tb;
     harvest_by_high_walker();
     predictor_reset_counters();
     core_reset_counters();
+    harvest_every_walker();
   endtask
 
   // PREDICTOR RESET OF EVERY COUNTER
@@ -2631,6 +2632,91 @@ module mayon_tb;
     for (int d = -7; d <= 7; d++)
       if (d != 0 && !below[d + 7])
         fail($sformatf("core reset: counter %0d was never below 4 at a reset, so its reset is untested", d));
+  endtask
+
+  // HARVEST ON EACH WALKER
+  // Each walker takes its own harvest decision per distance from the counters. A miss takes
+  // the lowest free walker, so the walkers below the one under test hold faulting pages, which
+  // neither harvest nor advance the leaf count. The walker under test then walks leaves at
+  // index 0 and index 7 of new lines, which cover the fourteen distances. In the first pass
+  // all counters are 4 after a predictor reset and each leaf harvests seven neighbours. In the
+  // second, distance +1 has saturated twice and the other counters are below 4, so only
+  // distance +1 harvests. No leaf under test is a forced one. The prefetch fills of each
+  // walker must match the predictor model.
+  localparam logic [35:0] HARVEST_BASE = DIRECTED_BASE + 36'hC000;
+  localparam logic [35:0] HARVEST_HOLD = DIRECTED_BASE + 36'hBFE0;
+  localparam int HARVEST_HELD = 100000;
+
+  task automatic walkers_busy(int count, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: %0d busy walkers, expected %0d", what, status[12:8], count));
+        return;
+      end
+    end while (int'(status[12:8]) != count);
+  endtask
+
+  task automatic harvest_leaf(int walker, logic [35:0] leaf, string what);
+    longint start;
+    void'(predictor.lookup(leaf));
+    lookup(leaf[0], leaf);
+    start = cycle;
+    while (!answer_cycle.exists({ASID_A, leaf}) && cycle - start < 2000)
+      @(posedge clk);
+    if (read_line[walker] != tables.leaf_line(root_a, leaf))
+      fail($sformatf("%s: the leaf %09h did not walk on walker %0d", what, leaf, walker));
+    walkers_busy(walker, $sformatf("%s, walker %0d", what, walker));
+  endtask
+
+  task automatic harvest_pass(int pass, string what);
+    logic [35:0] holds [$];
+    logic [31:0] data;
+    int fills;
+
+    for (int w = 0; w < NUM_WALKERS; w++) begin
+      holds.delete();
+      for (int k = 0; k < w; k++) begin
+        holds.push_back(HARVEST_HOLD + 36'(k));
+        l2.latency_for[tables.leaf_line(root_a, holds[k])] = HARVEST_HELD;
+        lookup(k % 2, holds[k]);
+      end
+      walkers_busy(w, $sformatf("%s, walker %0d", what, w));
+      axi_write(REG_COUNTER + 4 * COUNT_PB_FILLS, 32'h0);
+      fills = predictor.fills;
+      for (int i = 0; i < 2; i++) begin
+        // A forced leaf harvests whatever the counters hold, so a spacer leaf takes that turn.
+        if (predictor.leaf_count == 0)
+          harvest_leaf(w, HARVEST_BASE + 36'(8 * (4 * NUM_WALKERS + 2 * (NUM_WALKERS * pass + w) + i) + 3), what);
+        harvest_leaf(w, HARVEST_BASE + 36'(8 * (2 * (NUM_WALKERS * pass + w) + i) + 7 * i), what);
+      end
+      foreach (l2.lines[i])
+        l2.lines[i].ready_cycle = cycle + 2;
+      foreach (holds[k])
+        l2.latency_for.delete(tables.leaf_line(root_a, holds[k]));
+      wait_idle(what);
+      axi_read(REG_COUNTER + 4 * COUNT_PB_FILLS, data);
+      if (int'(data) != predictor.fills - fills)
+        fail($sformatf("%s: walker %0d wrote %0d prefetch fills for its leaves, the predictor harvests %0d",
+                       what, w, data, predictor.fills - fills));
+    end
+  endtask
+
+  task automatic harvest_every_walker();
+    map_range(root_a, HARVEST_BASE, 8 * 8 * NUM_WALKERS, 1);
+    for (int k = 0; k < NUM_WALKERS; k++)
+      tables.map_pte(root_a, HARVEST_HOLD + 36'(k), 3, 64'h0);
+    wait_idle("before harvest on every walker");
+    write_ctrl(1, 1, 1, 0, 1);
+    predictor.reset_counters();
+    predictor.leaf_count = 0;
+    harvest_pass(0, "harvest on every walker with every counter at 4");
+    saturate_distance(1, "saturating +1 before harvest on every walker");
+    harvest_pass(1, "harvest on every walker with distance +1 alone at 4 or more");
+    check_counters("harvest on every walker");
   endtask
 
   // FLUSH AND ENABLE IN MID-TRAFFIC, FLUSH WITH FEWER CREDITS THAN WALKERS
