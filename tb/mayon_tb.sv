@@ -1716,6 +1716,7 @@ module mayon_tb;
     release_after_fill();
     release_hold_every_walker(0);
     release_hold_every_walker(1);
+    blocked_heads();
   endtask
 
   // Port 1 misses on X, port 0 on X one cycle later and on Y, a page of the
@@ -1872,6 +1873,100 @@ module mayon_tb;
       fail($sformatf("miss queue full: %0d of %0d lookups accepted", accepted[0] + accepted[1] - accepted_before, lookups));
     write_ctrl(1, 1, 1);
     check_counters("miss queue full");
+  endtask
+
+  // A NEW PAGE BEHIND A BLOCKED HEAD
+  // A miss that finds a full merge list stays at the queue head and holds the misses behind
+  // it. Walker V holds a full list on a held line, with A, a ninth miss to V's page, at the
+  // head and B, a miss to a new page, behind it. Once V's line returns and a slot frees, A
+  // merges and B takes the lowest free walker. The two lowest free walkers are 2k and 2k+1,
+  // for k from 0 to 7 in turn, so that each walker is one of them in some sub-run. B must read
+  // its line on walker 2k after V's line has returned, and must be answered.
+  localparam logic [35:0] BLOCKED_BASE = DIRECTED_BASE + 36'hA000;
+  localparam int BLOCKED_LINE = 300;
+
+  task automatic blocked_head(int pair);
+    logic [35:0] base;
+    logic [35:0] owner_page;
+    logic [35:0] fresh;
+    logic [35:0] page;
+    logic [45:0] lines [$];
+    int owner;
+    int owner_read;
+    int fresh_read;
+    longint start;
+    string what;
+
+    what = $sformatf("new page behind a blocked head, walkers %0d and %0d free", 2 * pair, 2 * pair + 1);
+    base = BLOCKED_BASE + 36'(128 * pair);
+    owner_page = base + 36'd1;
+    fresh = base + 36'(8 * 15 + 2);
+    expect_exact(owner_page);
+    expect_exact(fresh);
+    l2.latency_for[tables.leaf_line(root_a, owner_page)] = BLOCKED_LINE;
+    l2.latency_for[tables.leaf_line(root_a, fresh)] = 20;
+    wait_idle(what);
+    journal_start();
+
+    // slow walks below the pair, or quick ones under V for the first pair
+    owner = pair == 0 ? 2 : 0;
+    for (int w = 0; w < (pair == 0 ? 3 : 2 * pair); w++) begin
+      if (w == owner) begin
+        void'(issue(0, owner_page));
+        continue;
+      end
+      page = base + 36'(8 * (w + 1) + w % 4);
+      lines.push_back(tables.leaf_line(root_a, page));
+      l2.latency_for[lines[$]] = pair == 0 ? 40 : BLOCKED_LINE + 400;
+      void'(issue(0, page));
+    end
+
+    // V's full list, then A, then B behind it
+    for (int i = 0; i < MERGE_DEPTH; i++)
+      void'(issue(0, owner_page));
+    while (port_queue[0].size() > 0 || head_valid[0])
+      @(posedge clk);
+    wait_cycles(10);
+    void'(issue(1, fresh));
+    start = cycle;
+    while (!answer_cycle.exists({ASID_A, fresh}) && cycle - start < 2000)
+      @(posedge clk);
+    if (!answer_cycle.exists({ASID_A, fresh}))
+      fail($sformatf("%s: B not answered within 2000 cycles", what));
+
+    foreach (l2.lines[i])
+      l2.lines[i].ready_cycle = cycle + 2;
+    foreach (lines[i])
+      l2.latency_for.delete(lines[i]);
+    wait_idle(what);
+    journal_on = 0;
+
+    owner_read = first_read(tables.leaf_line(root_a, owner_page));
+    fresh_read = first_read(tables.leaf_line(root_a, fresh));
+    if (owner_read < 0 || fresh_read < 0) begin
+      fail($sformatf("%s: no read of V's or B's leaf line", what));
+      return;
+    end
+    if (journal_reads[owner_read].walker != owner)
+      fail($sformatf("%s: V walked on walker %0d, expected %0d", what, journal_reads[owner_read].walker, owner));
+    if (journal_reads[fresh_read].sent <= journal_reads[owner_read].done)
+      fail($sformatf("%s: B read its line in cycle %0d, before V's line returned in cycle %0d, so it did not wait behind A",
+                     what, journal_reads[fresh_read].sent, journal_reads[owner_read].done));
+    if (journal_reads[fresh_read].walker != 2 * pair)
+      fail($sformatf("%s: B walked on walker %0d, expected %0d", what, journal_reads[fresh_read].walker, 2 * pair));
+  endtask
+
+  task automatic blocked_heads();
+    write_ctrl(1, 0, 1);
+    map_range(root_a, BLOCKED_BASE, 1024, 1);
+    probe(0, BLOCKED_BASE + 36'h1FF);
+    probe(1, BLOCKED_BASE + 36'h3FF);
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+    for (int pair = 0; pair < NUM_WALKERS / 2; pair++)
+      blocked_head(pair);
+    write_ctrl(1, 1, 1);
+    check_counters("new page behind a blocked head");
   endtask
 
   // ROOT REWRITE, CONTROL RESET, CORE RESET WITHOUT ROOT
