@@ -1443,6 +1443,7 @@ module mayon_tb;
     probe(1, DIRECTED_BASE + 36'h35FC);
     urgent_fill_banks();
     walk_response_slot();
+    walk_response_grants();
     fill_under_hits();
     fill_arbiter_banks();
     write_ctrl(1, 1, 1);
@@ -1518,6 +1519,76 @@ module mayon_tb;
       fail($sformatf("response slot: %0d TLB hits and %0d walks, %0d merges, expected %0d, 8 and 0",
                      counts[COUNT_TLB_HITS], counts[COUNT_WALKS], counts[COUNT_MERGES], hot_count));
     check_counters("response slot");
+  endtask
+
+  // ONE GRANT PER WALK RESPONSE
+  // A staged walk response that finds its slot taken holds back one S1 grant of its port,
+  // once, and leaves through the slot freed by it. Eight misses on one port go to banks 1 to 3,
+  // then the port hits a page of bank 0 in each cycle while their walks return. Each walk
+  // response must cost one hit slot, so the port answers in each cycle from its first hit to
+  // its last. The other port stays idle.
+  localparam logic [35:0] GRANT_BASE = DIRECTED_BASE + 36'hB000;
+  localparam int GRANT_HITS = 320;
+
+  task automatic walk_response_grants();
+    logic [35:0] hot;
+    logic [35:0] page;
+    int misses [$];
+    int hits [$];
+    longint first;
+    longint last;
+    int answers;
+    int returned;
+    int gap;
+    string what;
+
+    write_ctrl(1, 0, 1);
+    map_range(root_a, GRANT_BASE, 512, 1);
+    probe(0, GRANT_BASE + 36'h1FF);
+    for (int port = 0; port < 2; port++) begin
+      what = $sformatf("one grant per walk response on port %0d", port);
+      hot = HOT_BASE + 36'(4 * port);
+      probe(port, hot);
+      wait_idle(what);
+      l2.latency_min = 60;
+      l2.latency_max = 240;
+      gap = gap_pct[port];
+      gap_pct[port] = 0;
+      journal_start();
+      misses.delete();
+      hits.delete();
+      for (int k = 0; k < 8; k++) begin
+        page = GRANT_BASE + 36'(64 * port + 8 * k + 1 + k % 3);
+        expect_exact(page);
+        misses.push_back(issue(port, page));
+      end
+      for (int i = 0; i < GRANT_HITS; i++)
+        hits.push_back(issue(port, hot));
+      wait_drained(5000, what);
+      journal_on = 0;
+      gap_pct[port] = gap;
+
+      first = journal[port][hits[0]].answered;
+      last = journal[port][hits[$]].answered;
+      answers = 0;
+      foreach (journal[port][i])
+        if (journal[port][i].answered >= first && journal[port][i].answered <= last)
+          answers++;
+      returned = 0;
+      foreach (misses[k])
+        if (journal[port][misses[k]].answered > first && journal[port][misses[k]].answered < last)
+          returned++;
+      if (returned != 8)
+        fail($sformatf("%s: %0d of 8 walk responses came back among the hits", what, returned));
+      if (answers != last - first + 1)
+        fail($sformatf("%s: %0d answers in the %0d cycles from the first hit to the last",
+                       what, answers, last - first + 1));
+      note($sformatf("%s: %0d answers in %0d cycles, %0d walk responses among them", what, answers,
+                     last - first + 1, returned));
+    end
+    l2.latency_min = 3;
+    l2.latency_max = 12;
+    check_counters("one grant per walk response");
   endtask
 
   // Both ports hit bank 0 in every cycle, in the half that holds W's set, so
