@@ -1444,6 +1444,7 @@ module mayon_tb;
     urgent_fill_banks();
     walk_response_slot();
     walk_response_grants();
+    demand_fill_banks();
     fill_under_hits();
     fill_arbiter_banks();
     write_ctrl(1, 1, 1);
@@ -1589,6 +1590,80 @@ module mayon_tb;
     l2.latency_min = 3;
     l2.latency_max = 12;
     check_counters("one grant per walk response");
+  endtask
+
+  // HOLD AFTER THE DEMAND FILL
+  // A walker stays busy for at least 8 cycles after its demand TLB fill is written, and the
+  // prefetch-buffer fills of its neighbours do not start that hold. Both ports hit the half of
+  // bank d that holds D's set in each cycle, so D's TLB fill waits 16 cycles for its read and
+  // 16 more for its write, while D's neighbours in bank b are written at once. The walker is
+  // then busy for at least 40 cycles after D's leaf line returns. A STATUS read issued less
+  // than REPORT_LOW cycles after the line must still show it busy, and the rest of the 40
+  // cycles covers the delay of the read. Each bank takes the role of b in turn.
+  localparam int REPORT_LOW = 30;
+
+  task automatic demand_fill_in(int bank);
+    logic [35:0] page;
+    logic [35:0] hot [$];
+    logic [45:0] line;
+    logic [31:0] status;
+    logic [31:0] counts [12];
+    longint issued;
+    longint released;
+    int target;
+    string what;
+
+    target = (bank + 1) % 4;
+    what = $sformatf("hold after the demand fill in bank %0d with prefetch fills in bank %0d", target, bank);
+    page = GRANT_BASE + 36'h400 + 36'(8 * bank + target);
+    line = tables.leaf_line(root_a, page);
+    expect_exact(page);
+    l2.latency_for[line] = 30;
+    for (int i = 0; i < 8; i++)
+      hot.push_back(HOT_BASE + 36'(4 * i + target));
+    write_ctrl(1, 0, 1);
+    warm(hot);
+    write_ctrl(1, 1, 1, 0, 1);
+    wait_idle(what);
+    clear_counters();
+    for (int i = 0; i < 300; i++) begin
+      lookup(0, hot[i % 8]);
+      lookup(1, hot[(i + 4) % 8]);
+      if (i == 10)
+        lookup(0, page);
+    end
+    while (!line_done_cycle.exists(line))
+      @(posedge clk);
+    released = -1;
+    while (released < 0 && cycle < line_done_cycle[line] + 200) begin
+      issued = cycle;
+      read_status(status);
+      if (status[12:8] == 0)
+        released = issued;
+    end
+    if (port_queue[0].size() < 20 || port_queue[1].size() < 20)
+      fail($sformatf("%s: the hits ended before the walker was released", what));
+    if (released < 0)
+      fail($sformatf("%s: the walker still busy 200 cycles after its line", what));
+    else if (released < line_done_cycle[line] + REPORT_LOW)
+      fail($sformatf("%s: STATUS read issued %0d cycles after D's line shows no busy walker, so the walker did not wait for D's TLB fill",
+                     what, released - line_done_cycle[line]));
+    note($sformatf("%s: walker free in the STATUS read issued %0d cycles after D's line", what,
+                   released - line_done_cycle[line]));
+    wait_idle(what);
+    read_counters(counts);
+    if (counts[COUNT_WALKS] != 1 || counts[COUNT_TLB_FILLS] != 1 || counts[COUNT_PB_FILLS] != 7)
+      fail($sformatf("%s: %0d walks, %0d TLB fills and %0d prefetch fills, expected 1, 1 and 7",
+                     what, counts[COUNT_WALKS], counts[COUNT_TLB_FILLS], counts[COUNT_PB_FILLS]));
+    check_counters(what);
+  endtask
+
+  task automatic demand_fill_banks();
+    map_range(root_a, GRANT_BASE + 36'h400, 64, 1);
+    probe(1, GRANT_BASE + 36'h43F);
+    for (int bank = 0; bank < 4; bank++)
+      demand_fill_in(bank);
+    write_ctrl(1, 0, 1);
   endtask
 
   // Both ports hit bank 0 in every cycle, in the half that holds W's set, so
