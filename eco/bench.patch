@@ -1,5 +1,5 @@
 diff --git a/tb/mayon_tb.sv b/tb/mayon_tb.sv
-index 90a5abf..a609542 100644
+index 8093e58..46022a9 100644
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
 @@ -25,6 +25,10 @@ module mayon_tb;
@@ -281,7 +281,7 @@ index 90a5abf..a609542 100644
      build_common();
      bring_up(root_a, 1);
      make_hot(128);
-@@ -1446,6 +1684,42 @@ module mayon_tb;
+@@ -1448,6 +1686,42 @@ module mayon_tb;
      fill_under_hits();
      fill_arbiter_banks();
      write_ctrl(1, 1, 1);
@@ -324,7 +324,7 @@ index 90a5abf..a609542 100644
    endtask
  
    // Port 0 hits every cycle on one page while walks of its own misses end.
-@@ -1899,7 +2173,7 @@ module mayon_tb;
+@@ -2140,7 +2414,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -333,7 +333,7 @@ index 90a5abf..a609542 100644
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
      axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
      for (int i = 0; i < 12; i++)
-@@ -1916,12 +2190,12 @@ module mayon_tb;
+@@ -2157,12 +2431,12 @@ module mayon_tb;
          continue;
        axi_write(12'(1 << k), 32'h0);
        axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
@@ -349,7 +349,7 @@ index 90a5abf..a609542 100644
      // the strobes are ignored
      axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
-@@ -1947,7 +2221,7 @@ module mayon_tb;
+@@ -2188,7 +2462,7 @@ module mayon_tb;
      // control reset in mid-traffic: the root and the walks stay
      control_reset(MIN_RESET);
      wait_cycles(300);
@@ -358,7 +358,7 @@ index 90a5abf..a609542 100644
      axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
      axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
      axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
-@@ -1960,7 +2234,7 @@ module mayon_tb;
+@@ -2201,7 +2475,7 @@ module mayon_tb;
      // core reset alone with enable still set: nothing is accepted before a new ROOT
      core_reset(MIN_RESET);
      wait_init_done();
@@ -367,7 +367,7 @@ index 90a5abf..a609542 100644
      axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
      axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
-@@ -2059,11 +2333,11 @@ module mayon_tb;
+@@ -2300,11 +2574,11 @@ module mayon_tb;
      core_reset_left = 100;
      for (int i = 0; i < 6; i++) begin
        axi_read(REG_STATUS, data);
@@ -381,7 +381,7 @@ index 90a5abf..a609542 100644
      write_root(root_a);
      wait_cycles(1000);
      stop_traffic();
-@@ -2101,7 +2375,7 @@ module mayon_tb;
+@@ -2342,7 +2616,7 @@ module mayon_tb;
        control_hit = (kind != 0);
  
        if (write_op)
@@ -390,7 +390,7 @@ index 90a5abf..a609542 100644
        else
          axi_read_start(REG_STATUS);
        wait_cycles(offset + 1);
-@@ -2132,7 +2406,7 @@ module mayon_tb;
+@@ -2373,7 +2647,7 @@ module mayon_tb;
          if (write_op)
            axi_read_start(REG_STATUS);
          else
@@ -399,7 +399,7 @@ index 90a5abf..a609542 100644
        end
        if (write_op) begin
          axi_write_wait();
-@@ -2145,7 +2419,7 @@ module mayon_tb;
+@@ -2386,7 +2660,7 @@ module mayon_tb;
          @(posedge clk);
  
        if (control_hit) begin
@@ -408,7 +408,7 @@ index 90a5abf..a609542 100644
        end
        if (core_hit) begin
          wait_init_done();
-@@ -2442,7 +2716,7 @@ module mayon_tb;
+@@ -2686,7 +2960,7 @@ module mayon_tb;
      write_ctrl(1, 1, 1, 0, 1);
      predictor.reset_counters();
      predictor.leaf_count = 0;
@@ -417,7 +417,7 @@ index 90a5abf..a609542 100644
      clear_counters();
      sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
      $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
-@@ -2585,7 +2859,7 @@ module mayon_tb;
+@@ -2979,7 +3253,7 @@ module mayon_tb;
      // flush in mid-traffic
      for (int i = 0; i < 3; i++) begin
        write_ctrl(1, 1, 1, 1);
@@ -426,7 +426,7 @@ index 90a5abf..a609542 100644
        wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush");
        wait_cycles(random_range(200, 800));
      end
-@@ -4219,7 +4493,7 @@ module mayon_tb;
+@@ -4867,7 +5141,7 @@ module mayon_tb;
  
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
