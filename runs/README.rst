@@ -183,7 +183,18 @@ named in the last column.
      - 0
      - 46,439 um2, 64%
      - `clone12.rst`_
+   * - clone-12, second pass
+     - the same layout at 0687d4d, 16 walkers
+     - ``RELEASE=1 make signoff`` with the fourth draw's checks: both steppings SIGNOFF PASS
+     - +11.5
+     - 0
+     - +15.4
+     - 7,118 tracks, no edge short
+     - 0
+     - 46,439 um2, 64%
+     - `clone12b.rst`_
 
+.. _clone12b.rst: clone12b.rst
 .. _clone12.rst: clone12.rst
 .. _clone11.rst: clone11.rst
 .. _clone10.rst: clone10.rst
