@@ -90,21 +90,23 @@ DRC on more windows
 The DRC deck checks 159 of the die's 793 windows of 10 um in each run, drawn
 by the seed. Further draws were run with ``--only drc --seed N``. Which
 windows a draw took was read from the window GDS files of each run (the
-centre of each window's shapes) and counted once:
+centre of each window's shapes) and counted once. Every draw ran on
+clone-12's layout files, with the SHA-256s given above:
 
-==============  ==================================  ========  =================
-layout          draws                               result    distinct windows
-==============  ==================================  ========  =================
-base            fixed, 2, 3, 4, 5, 6, 13            7 passed  402 of 793
-stepping B      fixed, 3, 4, 5, 13 (and 2 on        6 passed  366 of 793 here
-                clone-11)
-==============  ==================================  ========  =================
+==============  ==================================  =========  =================
+layout          draws                               result     distinct windows
+==============  ==================================  =========  =================
+base            fixed, 2, 3, 4, 5, 6, 7, 8, 9, 13   10 passed  443 of 793
+stepping B      fixed, 2, 3, 4, 5, 6, 7, 8, 13      9 passed   433 of 793
+==============  ==================================  =========  =================
 
-The draws are not uniform: seven draws of 159 would reach about 630 windows
-if they were, and some windows came up in six of the seven. A draw of B took
-158 or 159 of the windows that the base's draw with the same seed took. So
-391 windows of the base and up to 427 of B have not been checked by the deck.
-The router reported no violation on the whole die of either.
+The draws are not uniform: ten draws of 159 would reach about 700 windows if
+they were, and some windows came up in six of the first seven. A draw of B
+took 158 or 159 of the windows that the base's draw with the same seed took,
+and every window of B's draws lies among the base's. So 350 windows of the
+base and 360 of B have not been checked by the deck. The router reported no
+violation on the whole die of either. Each extra draw took 17 to 35 minutes
+at 3 to 6 jobs.
 
 Both steppings at the release bars
 ==================================
@@ -182,4 +184,12 @@ Weaknesses
   15:0 cannot be seen at all, as survivor 23 shows.
 - The north side's reset is still checked through the conflict priority
   only.
+- ``RECORD=1 make signoff`` has not been run. Record passed in every whole
+  run, so ``runs/signoff.csv`` needed no renewal.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of 0687d4d with an empty ``HOME`` passed 7 of 7
+steps in 22 minutes, with the routed netlist proved equal to the RTL.
 - Leaving test mode is not tested, since the interface gives it no behaviour.
