@@ -331,7 +331,7 @@ module miss_unit
 
   always_ff @(posedge clk)
     if (!centre_rst_n) begin
-      miss_idle_q <= 1'b0;
+      miss_idle_q <= 1'b1;
       busy_walkers_q <= '0;
     end
     else begin

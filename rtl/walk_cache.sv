@@ -73,6 +73,7 @@ module walk_cache
   // ARBITRATION
   logic             fill_in_flight;
   logic             write_next;
+  logic             fill_write_q;
   logic             port_free;
   logic [N-1:0]     eligible;
   logic             granted;
@@ -332,6 +333,13 @@ module walk_cache
       ev_wc_hit <= stage2_valid_q & ~stage2_fill_q & (|way_hit);
     end
 
-  assign fill_busy = fill_in_flight | (we_q & (ce_q[0] | ce_q[1]));
+  // A fill is in flight until its write reaches the macros. Sweep writes are no fill.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_write_q <= 1'b0;
+    else
+      fill_write_q <= write_next;
+
+  assign fill_busy = fill_in_flight | fill_write_q;
 
 endmodule
