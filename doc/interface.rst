@@ -117,7 +117,9 @@ An accepted lookup gets exactly one response on its port, unless a core
 reset intervenes. The response equals what a walk of the page table current
 at acceptance would return (see `Page tables`_), or what an earlier walk
 returned for the same page and ASID if the table has since changed without a
-flush. Responses on one port may come in any order and are matched by tag.
+flush. A walk reads each table line when it reaches that level, so a lookup
+whose walk reads a line after a table change may return the new value.
+Responses on one port may come in any order and are matched by tag.
 
 A lookup hits in the TLB when a valid entry with good parity has its VPN and
 its ASID, or the global bit G set. It hits in the prefetch buffer on the same
@@ -209,7 +211,9 @@ taken depends on the predictor (see *Mayon-MMU specification*, section Harvest
 and predictor). A lookup answered from the prefetch buffer returns the value
 that a walk would have returned. A testbench can therefore check each
 response against the page table whatever the predictor did, and check the
-prefetch-hit counter against a model of the predictor.
+prefetch-hit counter against a model of the predictor. A prefetch-buffer entry
+holds the PTE as its line was read at the harvest, so after a table change
+without a flush it can return the old value.
 
 L2 protocol
 ===========
