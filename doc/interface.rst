@@ -334,7 +334,7 @@ index  offset  counter                 counts
 8      0x60    TLB fills               entries written into the TLB
 9      0x64    prefetch fills          entries written into the prefetch buffer
 10     0x68    parity errors           lookups that saw a parity failure in any of the four TLB ways read or in either prefetch-buffer word, tag match not required (0 to 2 a cycle)
-11     0x6C    fill-backlog cycles     cycles with at least 3 walkers holding lines with fills pending
+11     0x6C    fill-backlog cycles     cycles with at least 3 walkers holding lines with fills pending. A walker counts from its leaf until the fill arbiters have taken all of its fills, not until the fills are written.
 =====  ======  ======================  ================================================================
 
 Once the block is idle, lookups = TLB hits + prefetch hits + misses, and
@@ -469,8 +469,10 @@ has a fill waiting writes it in the next cycle, and no lookup is granted to
 that bank in that cycle. Lookups to the other banks go on. A threshold of 0
 means fills always have priority. The count is that of the fill-backlog
 counter, and the counter itself still counts cycles with at least 3 such
-walkers whatever the threshold. The comparison is registered to meet the
-clock, so fill priority follows the count one cycle later.
+walkers whatever the threshold. A walker counts from its leaf until the fill
+arbiters have taken all of its fills, not until the fills are written. The
+comparison is registered to meet the clock, so fill priority follows the count
+one cycle later.
 
 The field changes only when each lookup is answered, never the answer, so
 every response, fill and counter rule above holds at every threshold.
