@@ -187,7 +187,8 @@ The read picks the victim in this order:
    global,
 2. the lowest invalid or parity-failed way,
 3. the round-robin way of the bank, a 2-bit pointer per bank that advances
-   only when it is used.
+   only when it is used. The pointer is 0 after a core reset and is kept by a
+   flush.
 
 No fill read starts in a bank while an earlier write there is pending, so a
 page is never held twice in one set. A fill that finds its page in a way
@@ -325,9 +326,9 @@ At the leaf the walker queues the responses for its demand request and its
 merged requests, the demand TLB fill, walk-cache fills for the pointers it
 read from L2, and prefetch-buffer fills for the neighbours chosen.
 ``prefetch_enable`` is sampled at the leaf, and walk-cache fills are made only
-when ``walk_cache_enable`` is 1 at the leaf. A fault (page fault or access
-fault) answers all requests on the list and fills nothing, the walk cache
-included.
+when ``walk_cache_enable`` is 1 at the leaf. The level-2 pointer is filled
+before the level-3 pointer. A fault (page fault or access fault) answers all
+requests on the list and fills nothing, the walk cache included.
 
 A walker reports quiet when all its fills have been granted and either the
 walk faulted or 8 cycles have passed since its demand fill was written. With
@@ -401,8 +402,9 @@ A probe answers 3 cycles after its grant, on a result bus that every walker
 watches. A fill reads the set and writes the merged row back with the victim
 order of the TLB: the same entry, then the lowest invalid or parity-failed
 way, then a round-robin pointer shared by all sets, which advances only when
-it is used. No fill is granted while an earlier fill is between its read and
-its write, so a pointer is never held twice. The entries stay in place when
+it is used. The pointer is 0 after a core reset and is kept by a flush. No
+fill is granted while an earlier fill is between its read and its write, so a
+pointer is never held twice. The entries stay in place when
 ``walk_cache_enable`` is cleared.
 
 Harvest and predictor
