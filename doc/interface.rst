@@ -101,9 +101,10 @@ The slave takes one write and one read at a time. AW and W may arrive in
 either order. ``axi_awready`` and ``axi_wready`` rise together one
 ``clk_axi`` cycle after both valids are seen high, and B follows in a later
 cycle. ``axi_arready`` rises one ``clk_axi`` cycle after ``axi_arvalid``, and
-R follows in the next cycle or later. The next
-write (or read) is accepted only after the B (or R) handshake of the previous
-one. Unmapped addresses read 0, ignore writes and answer OKAY.
+R follows in the next cycle or later. The next write (or read) is accepted
+only after the B (or R) handshake of the previous one. A write (or read)
+offered while B (or R) is pending is seen at the first ``clk_axi`` edge after
+that handshake. Unmapped addresses read 0, ignore writes and answer OKAY.
 
 Lookups
 =======
