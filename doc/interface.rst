@@ -390,11 +390,13 @@ Two lookups, one bank
     first. Both lookups are answered.
 
 A fill and a lookup in one set
-    Lookups have priority for the bank slot until a fill has waited 16
-    cycles, after which the fill takes the next slot. A lookup that reads the
-    set before the fill write sees the old contents and may miss. It then
-    merges with the walk if the walker is still busy, or starts a new walk.
-    Either way its answer equals the page table.
+    Lookups have priority for the bank slot. The read and the write of a TLB
+    fill each become urgent after waiting 16 cycles, counted from the start of
+    that step, and so does the write of a prefetch-buffer fill. An urgent fill
+    takes the next slot. A lookup that reads the set before the fill write
+    sees the old contents and may miss. It then merges with the walk if the
+    walker is still busy, or starts a new walk. Either way its answer equals
+    the page table.
 
 Two misses to one page
     Misses to one VPN and ASID merge into one walk, in one cycle or in

@@ -99,9 +99,16 @@ sends hot-page lookups, and only to bank 0.
 Three rules of the pipeline model differ from the RTL, each on the safe side. The model sees a
 taken slot in S5, where the bank arbiter sees it one cycle earlier. The model withholds a grant
 until the port next asks for one, where the RTL withholds exactly one cycle's grant. The model's
-guard also counts hits in S5, where the RTL counts only the misses there. With three walked
-lookups in flight, cases that need many walks at once, such as a blocked queue head with both
-walkers busy, are reached less often than in the earlier form of the model.
+guard also counts hits in S5, where the RTL counts only the misses there.
+
+A fourth difference is not on the safe side. The model counts the urgent wait of a fill once,
+from the cycle the fill enters the buffer over both its read and its write, where the RTL
+restarts the count when the read is done. A TLB fill whose read waited can therefore wait about
+twice as long in the RTL, and the ``FILL_URGENT + 3`` limit holds only for the model's rule. The
+same argument bounds each step of the RTL, but the model does not check that longer wait.
+
+With three walked lookups in flight, cases that need many walks at once, such as a blocked queue
+head with both walkers busy, are reached less often than in the earlier form of the model.
 
 The pipeline model did not fit in five minutes at the sizes of the design, so it was cut down:
 
@@ -169,9 +176,10 @@ belong in the specification:
   slot taken.
 - A fill holds the bank's fill buffer from its read to its write, so ``fill_ready`` stays low over
   the whole read-modify-write. This is how no fill read starts while an earlier write is pending.
-- The urgent rule counts from the cycle the fill enters the buffer and covers the read and the
-  write. An urgent fill in its read phase keeps lookups out of its bank for one grant, so its
-  read gets a cycle, and in its write phase it takes the bank's slot.
+- The read and the write of a TLB fill each become urgent after waiting 16 cycles, counted from
+  the start of that step. An urgent fill in its read phase keeps lookups out of its bank for one
+  grant, so its read gets a cycle, and in its write phase it takes the bank's slot. The pipeline
+  model keeps a single count for both steps (see Left out).
 - A second walk for a page that is already present is allowed. Its fill read finds the page and
   writes the same way.
 

@@ -175,10 +175,11 @@ c+2    victim chosen, row merged, slot requested       written
 c+3    written, at the earliest
 =====  ==============================================  ====================
 
-A fill read or write that has waited 16 cycles becomes urgent. The arbiter
-then grants no lookup to that bank, and the fill takes the next slot, so
-sustained hits cannot starve the walkers. The bank reports each write to the
-walkers one cycle later (``fill_written``).
+The read and the write of a TLB fill each become urgent after waiting 16
+cycles, counted from the start of that step, and so does the write of a
+prefetch-buffer fill. The arbiter then grants no lookup to that bank, and the
+fill takes the next slot, so sustained hits cannot starve the walkers. The
+bank reports each write to the walkers one cycle later (``fill_written``).
 
 The read picks the victim in this order:
 
@@ -867,4 +868,6 @@ finds every mutant of its rules that ``make model-mutants`` builds, the
 withheld grant and the urgent fill slot among them (*Protocol models of miss
 handling*, Results). The pipeline model gives a staged walk response one
 more taken slot than the four cycles above, because it lets a response take
-the slot of the cycle in which it is staged.
+the slot of the cycle in which it is staged. It also counts the urgent wait
+of a TLB fill once over its read and write, where the design restarts the
+count for the write.
