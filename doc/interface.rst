@@ -469,13 +469,15 @@ offset  register   field                bits   access  reset      meaning
 A CTRL write sets ``fill_threshold`` to bits 5:4 of the written data. While
 at least ``fill_threshold`` walkers hold lines with fills pending, a bank that
 has a fill waiting writes it in the next cycle, and no lookup is granted to
-that bank in that cycle. Lookups to the other banks go on. A threshold of 0
-means fills always have priority. The count is that of the fill-backlog
-counter, and the counter itself still counts cycles with at least 3 such
-walkers whatever the threshold. A walker counts from its leaf until the fill
-arbiters have taken all of its fills, not until the fills are written. The
-comparison is registered to meet the clock, so fill priority follows the count
-one cycle later.
+that bank in that cycle. Lookups to the other banks go on. Fill priority
+covers the write slot. The row read of a TLB fill still waits for a cycle in
+which no lookup reads its half, or for the urgent rule. A threshold of 0 means
+fills always have priority. The count is that of the fill-backlog counter, and
+the counter itself still counts cycles with at least 3 such walkers whatever
+the threshold. A walker counts from its leaf until the fill arbiters have
+taken all of its fills, not until the fills are written. The comparison is
+registered to meet the clock, so fill priority follows the count one cycle
+later.
 
 The field changes only when each lookup is answered, never the answer, so
 every response, fill and counter rule above holds at every threshold.
