@@ -437,11 +437,11 @@ of every line, whose neighbours were already present (see *Mayon-MMU design
 review*, section Findings on the RTL).
 
 The predictor keeps 14 four-bit counters for distances -7 to -1 and +1 to +7.
-The core reset and ``predictor_reset`` set them all to 4. In each cycle each
-prefetch-buffer hit (at most one per bank) adds 1 to the counter of its distance, up to 15.
-If any counter reaches 15 in that update, all 14 are halved (shifted right by
-one) in the same update. Harvest decisions use the counter values at the start
-of the cycle.
+The core reset and ``predictor_reset`` set them all to 4. The prefetch-buffer
+hits of a cycle (at most one per bank) are added to the counters of their
+distances. When any sum reaches 15 or more, every sum is halved (shifted right
+by one) in the same update. Two hits of one distance on a counter at 14 thus
+give 8. Harvest decisions use the counter values at the start of the cycle.
 
 Recovery after a change of direction is partial. Halving every counter when
 one saturates keeps the others below 4, so those distances are harvested only
