@@ -165,11 +165,11 @@ belong in the specification:
   from the line. Without this rule the merge is lost (pipeline mutant 1 and message mutant 3).
 - A walk that ends in an access fault still answers its merged lookups with the fault, and is
   released without a fill.
-- The miss-queue guard counts every lookup granted in the previous four cycles (the four
-  registers after the S1 grant) plus this cycle's grants. The miss push is registered after S4, so
-  a lookup can still add an entry in its S5 cycle. Counting only three registers lets in more
-  lookups than the queue has entries for (pipeline mutant 2). In the earlier form of the model,
-  with a two-entry queue, this overflowed the queue.
+- The miss-queue guard counts the lookups in S2 to S4 of both ports, the misses being pushed from
+  S5 and this cycle's grants. The miss push is registered after S4, so a miss can still add an
+  entry in its S5 cycle. Leaving S5 out lets in more lookups than the queue has entries for
+  (pipeline mutant 2). In the earlier form of the model, with a two-entry queue, this overflowed
+  the queue. The pipeline model counts every lookup in S5, hits included (see Left out).
 - When the guard allows only one of two grants, it goes to the port that the alternating conflict
   priority favours.
 - The withheld grant is set once, in the first cycle in which a staged walk response finds its S5
