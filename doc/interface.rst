@@ -101,9 +101,10 @@ The slave takes one write and one read at a time. AW and W may arrive in
 either order. ``axi_awready`` and ``axi_wready`` rise together one
 ``clk_axi`` cycle after both valids are seen high, and B follows in a later
 cycle. ``axi_arready`` rises one ``clk_axi`` cycle after ``axi_arvalid``, and
-R follows in the next cycle or later. The next
-write (or read) is accepted only after the B (or R) handshake of the previous
-one. Unmapped addresses read 0, ignore writes and answer OKAY.
+R follows in the next cycle or later. The next write (or read) is accepted
+only after the B (or R) handshake of the previous one. A write (or read)
+offered while B (or R) is pending is seen at the first ``clk_axi`` edge after
+that handshake. Unmapped addresses read 0, ignore writes and answer OKAY.
 
 Lookups
 =======
@@ -117,7 +118,9 @@ An accepted lookup gets exactly one response on its port, unless a core
 reset intervenes. The response equals what a walk of the page table current
 at acceptance would return (see `Page tables`_), or what an earlier walk
 returned for the same page and ASID if the table has since changed without a
-flush. Responses on one port may come in any order and are matched by tag.
+flush. A walk reads each table line when it reaches that level, so a lookup
+whose walk reads a line after a table change may return the new value.
+Responses on one port may come in any order and are matched by tag.
 
 A lookup hits in the TLB when a valid entry with good parity has its VPN and
 its ASID, or the global bit G set. It hits in the prefetch buffer on the same
@@ -209,7 +212,9 @@ taken depends on the predictor (see *Mayon-MMU specification*, section Harvest
 and predictor). A lookup answered from the prefetch buffer returns the value
 that a walk would have returned. A testbench can therefore check each
 response against the page table whatever the predictor did, and check the
-prefetch-hit counter against a model of the predictor.
+prefetch-hit counter against a model of the predictor. A prefetch-buffer entry
+holds the PTE as its line was read at the harvest, so after a table change
+without a flush it can return the old value.
 
 L2 protocol
 ===========
@@ -330,7 +335,7 @@ index  offset  counter                 counts
 8      0x60    TLB fills               entries written into the TLB
 9      0x64    prefetch fills          entries written into the prefetch buffer
 10     0x68    parity errors           lookups that saw a parity failure in any of the four TLB ways read or in either prefetch-buffer word, tag match not required (0 to 2 a cycle)
-11     0x6C    fill-backlog cycles     cycles with at least 3 walkers holding lines with fills pending
+11     0x6C    fill-backlog cycles     cycles with at least 3 walkers holding lines with fills pending. A walker counts from its leaf until the fill arbiters have taken all of its fills, not until the fills are written.
 =====  ======  ======================  ================================================================
 
 Once the block is idle, lookups = TLB hits + prefetch hits + misses, and
@@ -385,11 +390,13 @@ Two lookups, one bank
     first. Both lookups are answered.
 
 A fill and a lookup in one set
-    Lookups have priority for the bank slot until a fill has waited 16
-    cycles, after which the fill takes the next slot. A lookup that reads the
-    set before the fill write sees the old contents and may miss. It then
-    merges with the walk if the walker is still busy, or starts a new walk.
-    Either way its answer equals the page table.
+    Lookups have priority for the bank slot. The read and the write of a TLB
+    fill each become urgent after waiting 16 cycles, counted from the start of
+    that step, and so does the write of a prefetch-buffer fill. An urgent fill
+    takes the next slot. A lookup that reads the set before the fill write
+    sees the old contents and may miss. It then merges with the walk if the
+    walker is still busy, or starts a new walk. Either way its answer equals
+    the page table.
 
 Two misses to one page
     Misses to one VPN and ASID merge into one walk, in one cycle or in
@@ -462,11 +469,15 @@ offset  register   field                bits   access  reset      meaning
 A CTRL write sets ``fill_threshold`` to bits 5:4 of the written data. While
 at least ``fill_threshold`` walkers hold lines with fills pending, a bank that
 has a fill waiting writes it in the next cycle, and no lookup is granted to
-that bank in that cycle. Lookups to the other banks go on. A threshold of 0
-means fills always have priority. The count is that of the fill-backlog
-counter, and the counter itself still counts cycles with at least 3 such
-walkers whatever the threshold. The comparison is registered to meet the
-clock, so fill priority follows the count one cycle later.
+that bank in that cycle. Lookups to the other banks go on. Fill priority
+covers the write slot. The row read of a TLB fill still waits for a cycle in
+which no lookup reads its half, or for the urgent rule. A threshold of 0 means
+fills always have priority. The count is that of the fill-backlog counter, and
+the counter itself still counts cycles with at least 3 such walkers whatever
+the threshold. A walker counts from its leaf until the fill arbiters have
+taken all of its fills, not until the fills are written. The comparison is
+registered to meet the clock, so fill priority follows the count one cycle
+later.
 
 The field changes only when each lookup is answered, never the answer, so
 every response, fill and counter rule above holds at every threshold.

@@ -99,9 +99,16 @@ sends hot-page lookups, and only to bank 0.
 Three rules of the pipeline model differ from the RTL, each on the safe side. The model sees a
 taken slot in S5, where the bank arbiter sees it one cycle earlier. The model withholds a grant
 until the port next asks for one, where the RTL withholds exactly one cycle's grant. The model's
-guard also counts hits in S5, where the RTL counts only the misses there. With three walked
-lookups in flight, cases that need many walks at once, such as a blocked queue head with both
-walkers busy, are reached less often than in the earlier form of the model.
+guard also counts hits in S5, where the RTL counts only the misses there.
+
+A fourth difference is not on the safe side. The model counts the urgent wait of a fill once,
+from the cycle the fill enters the buffer over both its read and its write, where the RTL
+restarts the count when the read is done. A TLB fill whose read waited can therefore wait about
+twice as long in the RTL, and the ``FILL_URGENT + 3`` limit holds only for the model's rule. The
+same argument bounds each step of the RTL, but the model does not check that longer wait.
+
+With three walked lookups in flight, cases that need many walks at once, such as a blocked queue
+head with both walkers busy, are reached less often than in the earlier form of the model.
 
 The pipeline model did not fit in five minutes at the sizes of the design, so it was cut down:
 
@@ -158,20 +165,21 @@ belong in the specification:
   from the line. Without this rule the merge is lost (pipeline mutant 1 and message mutant 3).
 - A walk that ends in an access fault still answers its merged lookups with the fault, and is
   released without a fill.
-- The miss-queue guard counts every lookup granted in the previous four cycles (the four
-  registers after the S1 grant) plus this cycle's grants. The miss push is registered after S4, so
-  a lookup can still add an entry in its S5 cycle. Counting only three registers lets in more
-  lookups than the queue has entries for (pipeline mutant 2). In the earlier form of the model,
-  with a two-entry queue, this overflowed the queue.
+- The miss-queue guard counts the lookups in S2 to S4 of both ports, the misses being pushed from
+  S5 and this cycle's grants. The miss push is registered after S4, so a miss can still add an
+  entry in its S5 cycle. Leaving S5 out lets in more lookups than the queue has entries for
+  (pipeline mutant 2). In the earlier form of the model, with a two-entry queue, this overflowed
+  the queue. The pipeline model counts every lookup in S5, hits included (see Left out).
 - When the guard allows only one of two grants, it goes to the port that the alternating conflict
   priority favours.
 - The withheld grant is set once, in the first cycle in which a staged walk response finds its S5
   slot taken.
 - A fill holds the bank's fill buffer from its read to its write, so ``fill_ready`` stays low over
   the whole read-modify-write. This is how no fill read starts while an earlier write is pending.
-- The urgent rule counts from the cycle the fill enters the buffer and covers the read and the
-  write. An urgent fill in its read phase keeps lookups out of its bank for one grant, so its
-  read gets a cycle, and in its write phase it takes the bank's slot.
+- The read and the write of a TLB fill each become urgent after waiting 16 cycles, counted from
+  the start of that step. An urgent fill in its read phase keeps lookups out of its bank for one
+  grant, so its read gets a cycle, and in its write phase it takes the bank's slot. The pipeline
+  model keeps a single count for both steps (see Left out).
 - A second walk for a page that is already present is allowed. Its fill read finds the page and
   writes the same way.
 

@@ -175,10 +175,11 @@ c+2    victim chosen, row merged, slot requested       written
 c+3    written, at the earliest
 =====  ==============================================  ====================
 
-A fill read or write that has waited 16 cycles becomes urgent. The arbiter
-then grants no lookup to that bank, and the fill takes the next slot, so
-sustained hits cannot starve the walkers. The bank reports each write to the
-walkers one cycle later (``fill_written``).
+The read and the write of a TLB fill each become urgent after waiting 16
+cycles, counted from the start of that step, and so does the write of a
+prefetch-buffer fill. The arbiter then grants no lookup to that bank, and the
+fill takes the next slot, so sustained hits cannot starve the walkers. The
+bank reports each write to the walkers one cycle later (``fill_written``).
 
 The read picks the victim in this order:
 
@@ -187,7 +188,8 @@ The read picks the victim in this order:
    global,
 2. the lowest invalid or parity-failed way,
 3. the round-robin way of the bank, a 2-bit pointer per bank that advances
-   only when it is used.
+   only when it is used. The pointer is 0 after a core reset and is kept by a
+   flush.
 
 No fill read starts in a bank while an earlier write there is pending, so a
 page is never held twice in one set. A fill that finds its page in a way
@@ -325,9 +327,9 @@ At the leaf the walker queues the responses for its demand request and its
 merged requests, the demand TLB fill, walk-cache fills for the pointers it
 read from L2, and prefetch-buffer fills for the neighbours chosen.
 ``prefetch_enable`` is sampled at the leaf, and walk-cache fills are made only
-when ``walk_cache_enable`` is 1 at the leaf. A fault (page fault or access
-fault) answers all requests on the list and fills nothing, the walk cache
-included.
+when ``walk_cache_enable`` is 1 at the leaf. The level-2 pointer is filled
+before the level-3 pointer. A fault (page fault or access fault) answers all
+requests on the list and fills nothing, the walk cache included.
 
 A walker reports quiet when all its fills have been granted and either the
 walk faulted or 8 cycles have passed since its demand fill was written. With
@@ -401,8 +403,9 @@ A probe answers 3 cycles after its grant, on a result bus that every walker
 watches. A fill reads the set and writes the merged row back with the victim
 order of the TLB: the same entry, then the lowest invalid or parity-failed
 way, then a round-robin pointer shared by all sets, which advances only when
-it is used. No fill is granted while an earlier fill is between its read and
-its write, so a pointer is never held twice. The entries stay in place when
+it is used. The pointer is 0 after a core reset and is kept by a flush. No
+fill is granted while an earlier fill is between its read and its write, so a
+pointer is never held twice. The entries stay in place when
 ``walk_cache_enable`` is cleared.
 
 Harvest and predictor
@@ -434,11 +437,11 @@ of every line, whose neighbours were already present (see *Mayon-MMU design
 review*, section Findings on the RTL).
 
 The predictor keeps 14 four-bit counters for distances -7 to -1 and +1 to +7.
-The core reset and ``predictor_reset`` set them all to 4. In each cycle each
-prefetch-buffer hit (at most one per bank) adds 1 to the counter of its distance, up to 15.
-If any counter reaches 15 in that update, all 14 are halved (shifted right by
-one) in the same update. Harvest decisions use the counter values at the start
-of the cycle.
+The core reset and ``predictor_reset`` set them all to 4. The prefetch-buffer
+hits of a cycle (at most one per bank) are added to the counters of their
+distances. When any sum reaches 15 or more, every sum is halved (shifted right
+by one) in the same update. Two hits of one distance on a counter at 14 thus
+give 8. Harvest decisions use the counter values at the start of the cycle.
 
 Recovery after a change of direction is partial. Halving every counter when
 one saturates keeps the others below 4, so those distances are harvested only
@@ -865,4 +868,6 @@ finds every mutant of its rules that ``make model-mutants`` builds, the
 withheld grant and the urgent fill slot among them (*Protocol models of miss
 handling*, Results). The pipeline model gives a staged walk response one
 more taken slot than the four cycles above, because it lets a response take
-the slot of the cycle in which it is staged.
+the slot of the cycle in which it is staged. It also counts the urgent wait
+of a TLB fill once over its read and write, where the design restarts the
+count for the write.
