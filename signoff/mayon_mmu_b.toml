@@ -1,5 +1,5 @@
 # The ECO changes no strap of the base, so its supply feed points serve stepping B too.
-include = ["signoff/mayon_mmu.limits.toml", "signoff/mayon_mmu.power.toml"]
+include = ["signoff/mayon_mmu_b.limits.toml", "signoff/mayon_mmu.power.toml"]
 name = "mayon_mmu_b"
 design = "designs/mayon_mmu_b.json"
 patience = 3
