@@ -4,6 +4,7 @@
 # make eco-synth: gatesyn on the patched RTL, with the same script as the base.
 # make eco-layout: the ECO script on the routed base database, into build/mayon_mmu_b.
 # make eqcheck-eco: the ECO'd netlist against the patched RTL.
+# make xcheck-b: the four-state run on the patched RTL.
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -12,7 +13,7 @@ ECO_RESULTS ?= $(abspath build/mayon_mmu_b)
 ECO_BASE ?= $(abspath build/mayon_mmu/final.odb)
 ECO_DESIGN_JSON := designs/mayon_mmu_b.json
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eqcheck-eco
+.PHONY: eco-src eco-bench eco-synth eco-layout eqcheck-eco xcheck-b
 eco-src: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: eco/rtl.patch eco/bench.patch $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv)
@@ -23,7 +24,7 @@ $(ECO_SRC)/.patched: eco/rtl.patch eco/bench.patch $(wildcard rtl/*.sv tb/*.sv t
 	touch $@
 
 eco-bench: $(ECO_SRC)/.patched
-	signoff run $(ECO_CONFIG) -j $(JOBS) --only design,bench --out build/signoff/bench_b
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench_b
 
 eco-synth: $(ECO_SYNTH_DIR)/mayon_mmu.v
 
@@ -45,3 +46,6 @@ $(ECO_RESULTS)/final.def: $(ECO_SYNTH_DIR)/mayon_mmu.v $(ECO_BASE) flow/mayon_mm
 eqcheck-eco: $(ECO_RESULTS)/final.def
 	$(MAKE) --no-print-directory eqcheck-route DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  ROUTED_NETLIST=$(ECO_RESULTS)/final.v EQ_ROOT=$(ECO_DIR)/eqcheck
+
+xcheck-b: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_DIR=build/xcheck_b

@@ -1,2 +1,1 @@
-rtl/mayon_pkg.sv
 tests/xcheck/xcheck_tb.sv
