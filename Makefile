@@ -10,12 +10,12 @@ include flow/flow.mk
 include scripts/checks.mk
 
 help:
-	@echo "make test        the CI checks: lock, design, bench, mutants, flow through routing, equivalence, early sign-off, floorplan check"
+	@echo "make test        the CI checks: lock, design, bench and mutants, bench of stepping B, flow through routing, equivalence, early sign-off, floorplan check"
 	@echo "make bench       bench runs on the RTL through the sign-off command"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make route       the layout flow through detailed routing"
-	@echo "make signoff     everything from a clean checkout to GDS, then the whole sign-off run and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "make signoff     both steppings from a clean checkout to GDS, then their whole sign-off runs and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both steppings in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 
 # FUNCTION

@@ -63,15 +63,29 @@ check_route: $(RESULTS_DIR)/finish.odb
 
 HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
 HANDOFF_CORNERS := ss tt ff
+STEPPING_B_RESULTS ?= $(ROOT_DIR)/build/mayon_mmu_b
 
-handoff: $(RESULTS_DIR)/finish.odb
-	mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $(SDC_FILE) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+# Each stepping's views go to a folder named after its sign-off configuration. Both keep the
+# cell name $(DESIGN), so that either drops into the same place in the chip.
+# $(call handoff_views,RESULTS,OUT)
+define handoff_views
+	mkdir -p $(2)
+	grep -v set_driving_cell $(SDC_FILE) > $(2)/$(DESIGN)_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  (cd $(RESULTS_DIR) && HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(call pnr_stage,$(SCRIPT_DIR)/handoff.tcl,$(HANDOFF_DIR)/$$corner.log)) || exit 1; \
+	  (cd $(1) && RESULTS_DIR=$(1) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(2) \
+	    $(call pnr_stage,$(SCRIPT_DIR)/handoff.tcl,$(2)/$$corner.log)) || exit 1; \
 	done
-	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(1)/final.gds $(2)/$(DESIGN).gds
+	cp $(1)/final.v $(2)/$(DESIGN).v
+endef
 
-.PHONY: check_route handoff
+handoff: handoff-base handoff-b
+
+handoff-base: $(RESULTS_DIR)/finish.odb
+	$(call handoff_views,$(RESULTS_DIR),$(HANDOFF_DIR)/mayon_mmu)
+
+# Stepping B's database comes from the ECO (make stepping-b).
+handoff-b: $(STEPPING_B_RESULTS)/final.def
+	$(call handoff_views,$(STEPPING_B_RESULTS),$(HANDOFF_DIR)/mayon_mmu_b)
+
+.PHONY: check_route handoff handoff-base handoff-b

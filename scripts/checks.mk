@@ -26,6 +26,19 @@ check-scan:
 
 checks: check-floorplan check-vt check-insertion check-scan
 
+# STEPPING B
+# The same checks on the ECO's database and netlist. The ECO has no placed database of its own,
+# so the floorplan check reads the routed one. Pass B's own extraction as ROUTED_SPEF.
+STEPPING_B_LAYOUT ?= $(CHECKS_ROOT)/build/mayon_mmu_b
+STEPPING_B_SETTINGS = PLACED_DEF=$(STEPPING_B_LAYOUT)/final.def ROUTED_DEF=$(STEPPING_B_LAYOUT)/final.def \
+  FINAL_NETLIST=$(STEPPING_B_LAYOUT)/final.v CHECKS_BUILD=$(CHECKS_BUILD)/mayon_mmu_b
+
+.PHONY: check-floorplan-b check-vt-b check-insertion-b check-scan-b checks-b
+check-floorplan-b check-vt-b check-insertion-b check-scan-b:
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) $(@:-b=) $(STEPPING_B_SETTINGS)
+
+checks-b: check-floorplan-b check-vt-b check-insertion-b check-scan-b
+
 # SELF-TEST
 # Each check runs on a bad input and must fail with the miss that the input was made to show.
 .PHONY: checks-selftest selftest-floorplan selftest-vt selftest-insertion selftest-scan

@@ -1,5 +1,5 @@
 #!/bin/bash
-# CI checks: function, the layout flow through detailed routing, equivalence, early sign-off and the floorplan check.
+# CI checks: function of both steppings, the layout flow through detailed routing, equivalence, early sign-off and the floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 JOBS=${JOBS:-8}
@@ -24,6 +24,8 @@ step() {
 
 # FUNCTION
 step function signoff run signoff/mayon_mmu.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step eco-source make eco-src
+step function-b signoff run signoff/mayon_mmu_b.toml -j "$JOBS" --only lock,design,bench --out build/signoff/ci_function_b
 
 # LAYOUT
 step synthesis make synth

@@ -36,10 +36,11 @@ step() {
 # BASE REVISION
 step synthesis make synth
 step layout make finish
-step handoff make handoff
+step handoff make handoff-base
 
 # STEPPING B
 step eco make stepping-b
+step handoff-b make handoff-b
 
 # WHOLE RUNS
 # Each whole run takes over an hour, so the two steppings run side by side, each with
@@ -71,13 +72,20 @@ else
 fi
 
 # OWN CHECKS
+# Insertion delay on each sign-off run's SS extraction. The placement estimate reads long on
+# the routed design (clone-6: 453 ps estimated, 431 ps extracted).
 step floorplan make check-floorplan
 step vt make check-vt
-# Insertion delay on the sign-off run's SS extraction. The placement estimate reads long on
-# the routed design (clone-6: 453 ps estimated, 431 ps extracted).
 step insertion make check-insertion ROUTED_SPEF="$PWD/build/signoff/mayon_mmu/parasitics/SS.spef"
 step scan make check-scan
 step xcheck make xcheck
+
+step floorplan-b make check-floorplan-b
+step vt-b make check-vt-b
+step insertion-b make check-insertion-b ROUTED_SPEF="$PWD/build/signoff/mayon_mmu_b/parasitics/SS.spef"
+step scan-b make check-scan-b
+step xcheck-b make xcheck-b
+
 step selftest make checks-selftest
 
 echo "failed steps: ${names[*]:-none}"
