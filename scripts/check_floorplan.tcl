@@ -24,6 +24,9 @@ set pin_sides {
 }
 
 set def_file [setting DEF_FILE $root/build/mayon_mmu/place.def]
+# A routed database (stepping B's, whose ECO has no placement of its own) has its hold buffers
+# and fill, so the utilization target, which holds at placement, is only reported there.
+set utilization_stage [setting UTILIZATION_STAGE placed]
 set flow_dir [setting FLOW_SCRIPT_DIR $root/flow/mayon_mmu]
 set routing_settings [setting ROUTING_SETTINGS [lsort [glob -nocomplain $flow_dir/*.tcl]]]
 set ::env(PLATFORM_DIR) [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
@@ -42,6 +45,10 @@ proc miss {item text} {
 proc finish {verdict text} {
   puts "floorplan: $verdict $text"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+if {$utilization_stage ni {placed routed}} {
+  finish FAIL "UTILIZATION_STAGE is $utilization_stage, not placed or routed"
 }
 
 proc um {value} {
@@ -205,7 +212,7 @@ proc main {} {
   set core_area [expr {[$core dx] * double([$core dy])}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   lassign $::utilization_range low high
-  if {$utilization < $low || $utilization > $high} {
+  if {$::utilization_stage eq "placed" && ($utilization < $low || $utilization > $high)} {
     miss utilization [format "%.1f%% of the core, target %.0f%% to %.0f%%" \
       [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
   }
@@ -515,8 +522,8 @@ proc main {} {
   }
 
   # RESULT
-  set figures [format "utilization %.1f%%, aspect %.2f, %d cells in halos, %d chains of %d to %d of %d scan flops, wires %s%s" \
-    [expr {100 * $utilization}] $aspect $in_halo [llength $lengths] $shortest $longest $scan_flops \
+  set figures [format "utilization %.1f%%%s, aspect %.2f, %d cells in halos, %d chains of %d to %d of %d scan flops, wires %s%s" \
+    [expr {100 * $utilization}] [expr {$::utilization_stage eq "routed" ? " (routed, not judged)" : ""}] $aspect $in_halo [llength $lengths] $shortest $longest $scan_flops \
     $routed [expr {$scan_section ? ", SCANCHAINS section not used" : ""}]]
   if {[llength $::misses] > 0} {
     set counts {}

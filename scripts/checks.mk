@@ -5,6 +5,7 @@ PLACED_DEF ?= $(CHECKS_LAYOUT)/place.def
 ROUTED_DEF ?= $(CHECKS_LAYOUT)/final.def
 FINAL_NETLIST ?= $(CHECKS_LAYOUT)/final.v
 ROUTED_SPEF ?=
+UTILIZATION_STAGE ?= placed
 CHECK_THREADS ?= 4
 CHECK_OPENROAD ?= openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 EXPECT_MISS := bash $(CHECKS_ROOT)/scripts/expect_miss.sh
@@ -13,7 +14,7 @@ SELFTEST_DIR := $(CHECKS_BUILD)/selftest
 # CHECKS
 .PHONY: check-floorplan check-vt check-insertion check-scan checks
 check-floorplan:
-	DEF_FILE=$(PLACED_DEF) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/check_floorplan.tcl
+	DEF_FILE=$(PLACED_DEF) UTILIZATION_STAGE=$(UTILIZATION_STAGE) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/check_floorplan.tcl
 
 check-vt:
 	python3 $(CHECKS_ROOT)/scripts/check_vt.py $(FINAL_NETLIST)
@@ -28,9 +29,10 @@ checks: check-floorplan check-vt check-insertion check-scan
 
 # STEPPING B
 # The same checks on the ECO's database and netlist. The ECO has no placed database of its own,
-# so the floorplan check reads the routed one. Pass B's own extraction as ROUTED_SPEF.
+# so the floorplan check reads the routed one and only reports utilization. Pass B's own
+# extraction as ROUTED_SPEF.
 STEPPING_B_LAYOUT ?= $(CHECKS_ROOT)/build/mayon_mmu_b
-STEPPING_B_SETTINGS = PLACED_DEF=$(STEPPING_B_LAYOUT)/final.def ROUTED_DEF=$(STEPPING_B_LAYOUT)/final.def \
+STEPPING_B_SETTINGS = PLACED_DEF=$(STEPPING_B_LAYOUT)/final.def UTILIZATION_STAGE=routed ROUTED_DEF=$(STEPPING_B_LAYOUT)/final.def \
   FINAL_NETLIST=$(STEPPING_B_LAYOUT)/final.v CHECKS_BUILD=$(CHECKS_BUILD)/mayon_mmu_b
 
 .PHONY: check-floorplan-b check-vt-b check-insertion-b check-scan-b checks-b
