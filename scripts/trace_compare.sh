@@ -113,8 +113,127 @@ done
 wait
 
 # COMPARISON
+# Prints the counts of identical lines, STATUS.idle beats and lines that hold their data,
+# or else the first lines that differ in any other way.
+compare_traces() {
+  python3 - "$1" "$2" << 'EOF'
+import re, sys
+
+STATUS = 0x004
+IDLE = 0x4
+# rdata trails a sweep by three clk registers (walk-cache write, idle flag, rdata at the clk_axi edge that raises rvalid) and l2_link_up by one, so look back 2 clk.
+WINDOW = 2
+
+# TRACE LAYOUT
+layout = ["T", "cycle", "rst_n axi_aresetn clk_axi_phase scan_en test_mode", "|"]
+for port in (0, 1):
+    layout += [f"lsu{port}_req_valid", f"lsu{port}_req_vpn", f"lsu{port}_req_asid", f"lsu{port}_req_tag",
+               f"lsu{port}_req_ready", "|", f"lsu{port}_rsp_valid", f"lsu{port}_rsp_tag", f"lsu{port}_rsp_ppn",
+               f"lsu{port}_rsp_perm", f"lsu{port}_rsp_fault", "|"]
+layout += ["l2_link_up", "l2_req_valid", "l2_req_addr", "l2_req_id", "l2_credit", "l2_rsp_valid", "l2_rsp_id",
+           "l2_rsp_beat", "l2_rsp_data", "l2_rsp_error", "|",
+           "axi_awvalid axi_awready", "axi_awaddr", "axi_wvalid axi_wready", "axi_wdata", "axi_wstrb",
+           "axi_bvalid axi_bready", "axi_bresp", "axi_arvalid axi_arready", "axi_araddr",
+           "axi_rvalid axi_rready", "axi_rdata", "axi_rresp"]
+
+def parse(line, number, side):
+    tokens = line.split()
+    fields = {}
+    if len(tokens) == len(layout):
+        for token, names in zip(tokens, layout):
+            names = names.split()
+            if names[0] in ("T", "|"):
+                ok = token == names[0]
+            elif names[0] == "cycle":
+                ok = token.isdigit()
+            elif len(names) > 1:
+                ok = re.fullmatch(f"[01]{{{len(names)}}}", token) is not None
+            else:
+                ok = re.fullmatch("[0-9a-f]+", token) is not None
+            if not ok:
+                break
+            if len(names) == 1:
+                fields[names[0]] = token
+            else:
+                fields.update(zip(names, token))
+        else:
+            return fields
+    print(f"unparsed trace line {number} of {side}: {line}")
+    sys.exit(2)
+
+reference = open(sys.argv[1]).read().splitlines()
+current = open(sys.argv[2]).read().splitlines()
+misses = []
+if len(reference) != len(current):
+    misses.append(f"traces differ in length: {len(reference)} lines of reference, {len(current)} of current")
+
+# WALK BOTH TRACES
+identical = beats = held = 0
+address = None
+waiting = False
+capture = None
+last_low = None
+mended = None
+for number, (reference_line, current_line) in enumerate(zip(reference, current), 1):
+    ref = parse(reference_line, number, "reference")
+    if ref["rst_n"] == "0" or ref["l2_link_up"] == "0":
+        last_low = number
+    if ref["axi_aresetn"] == "0":
+        address = None
+        waiting = False
+        mended = None
+    if ref["axi_rvalid"] == "1" and waiting:
+        capture = number
+        waiting = False
+
+    if reference_line == current_line:
+        identical += 1
+        if ref["axi_rvalid"] == "1":
+            mended = None
+    else:
+        cur = parse(current_line, number, "current")
+        changed = [name for name in ref if ref[name] != cur[name]]
+        old = int(ref["axi_rdata"], 16)
+        new = int(cur["axi_rdata"], 16)
+        reason = None
+        if changed != ["axi_rdata"]:
+            reason = "differs in " + " ".join(changed)
+        elif ref["axi_rvalid"] == "0":
+            # rdata is a register that keeps the last beat after rvalid falls, so a mended beat stays visible.
+            if (old, new) != mended:
+                reason = "rdata differs with rvalid low"
+        elif address != STATUS:
+            reason = "rdata differs in a read of " + ("no accepted address" if address is None else f"{address:03x}")
+        elif old ^ new != IDLE:
+            reason = f"STATUS differs in bits {old ^ new:08x}"
+        elif not new & IDLE:
+            reason = "STATUS.idle reads 0 where the freeze read 1"
+        elif last_low is None or last_low < capture - WINDOW:
+            reason = "STATUS.idle differs outside a reset or sweep"
+        if reason:
+            misses.append(f"line {number} (cycle {ref['cycle']}): {reason}\n< {reference_line}\n> {current_line}")
+            mended = None
+        elif ref["axi_rvalid"] == "1":
+            beats += 1
+            mended = (old, new)
+        else:
+            held += 1
+
+    if ref["axi_arvalid"] == "1" and ref["axi_arready"] == "1":
+        address = int(ref["axi_araddr"], 16)
+        waiting = True
+
+if misses:
+    print(f"{len(misses)} lines differ beyond STATUS.idle in a reset or sweep")
+    print("\n".join(misses[:3]))
+    sys.exit(1)
+print(identical, beats, held)
+EOF
+}
+
 failed=0
 cycles=0
+idle_beats=0
 for index in "${!runs[@]}"; do
   name="run $((index + 1)) (${runs[$index]})"
   broken=""
@@ -143,12 +262,18 @@ for index in "${!runs[@]}"; do
   elif cmp -s "$reference" "$current"; then
     echo "$name: $count cycles identical, $verdict"
     cycles=$((cycles + count))
+  elif result=$(compare_traces "$reference" "$current") && [[ $result =~ ^([0-9]+)\ ([0-9]+)\ ([0-9]+)$ ]]; then
+    echo "$name: ${BASH_REMATCH[1]} cycles identical but ${BASH_REMATCH[2]} STATUS.idle beats in a reset or sweep" \
+      "and ${BASH_REMATCH[3]} lines holding their data, $verdict"
+    cycles=$((cycles + BASH_REMATCH[1]))
+    idle_beats=$((idle_beats + BASH_REMATCH[2]))
   else
     echo "$name: traces differ, first differences:"
-    diff "$reference" "$current" | head -6
+    echo "${result:-the comparison printed nothing}"
     failed=$((failed + 1))
   fi
 done
 
 [[ $failed -eq 0 ]] || fail "$failed of ${#runs[@]} runs differ from $revision or did not finish"
-echo "trace compare: PASS ${#runs[@]} runs, $cycles cycles identical to $revision"
+echo "trace compare: PASS ${#runs[@]} runs, $cycles cycles identical to $revision" \
+  "and $idle_beats STATUS.idle beats in a reset or sweep"
