@@ -258,6 +258,13 @@ module mayon_tb;
   bit read_held = 0;
   logic [31:0] read_held_data;
   bit write_held = 0;
+  longint read_ar_cycle = 0;
+
+  // stretches with nothing in flight, from their first cycle (-1 outside one)
+  longint reset_quiet_since = -1;       // rst_n low, outputs settled
+  longint quiet_since = -1;             // rst_n low, or a sweep with l2_link_up low
+  int reset_reads_checked = 0;
+  int idle_reads_checked = 0;
 
   // traffic generator
   bit traffic_on [2];
@@ -773,6 +780,20 @@ module mayon_tb;
       fail("AXI4-Lite output changed between edges of clk_axi");
     axi_outputs_last = axi_outputs;
 
+    // stretches with nothing in flight
+    if (core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
+      if (reset_quiet_since < 0)
+        reset_quiet_since = cycle;
+    end else begin
+      reset_quiet_since = -1;
+    end
+    if (reset_quiet_since >= 0 || (!core_in_reset && !l2_link_up)) begin
+      if (quiet_since < 0)
+        quiet_since = cycle;
+    end else begin
+      quiet_since = -1;
+    end
+
     // this edge is one of clk_axi when the phase was high a cycle ago, or every edge in test mode
     axi_edge = phase_last || test_mode;
     if (axi_edge)
@@ -848,8 +869,10 @@ module mayon_tb;
       end
     end
 
-    if (read_active && axi_arvalid && axi_arready)
+    if (read_active && axi_arvalid && axi_arready) begin
       read_ar_done = 1;
+      read_ar_cycle = cycle;
+    end
     if (axi_rvalid && axi_rready) begin
       if (!read_active || !read_ar_done) begin
         if (cycle > control_reset_cycle + AXI_SETTLE)
@@ -858,9 +881,37 @@ module mayon_tb;
         if (axi_rresp != 2'b00)
           fail($sformatf("AXI4-Lite read of %03h answered %0d", read_address, axi_rresp));
         read_result = axi_rdata;
+        check_quiet_read(read_address, axi_rdata);
         read_active = 0;
         axi_reads++;
       end
+    end
+  endfunction
+
+  // Nothing is in flight while rst_n is low, nor while a sweep runs, because a flush drains the
+  // block first. A read accepted and answered inside one such stretch must therefore show
+  // STATUS.idle, and in a core reset alone STATUS, ROOT and the counters read their reset values.
+  function automatic void check_quiet_read(logic [11:0] address, logic [31:0] data);
+    bit reset_valued;
+    logic [31:0] reset_value;
+    string stretch;
+
+    reset_valued = address == REG_STATUS || address == REG_ROOT_LO || address == REG_ROOT_HI ||
+                   (address >= REG_COUNTER && address < REG_COUNTER + 12'd48);
+    reset_value = address == REG_STATUS ? 32'h0000_0004 : 32'h0;
+    if (reset_valued && reset_quiet_since >= 0 && reset_quiet_since <= read_ar_cycle) begin
+      reset_reads_checked++;
+      if (data != reset_value)
+        fail($sformatf("register %03h reads %08h in a core reset, expected its reset value %08h",
+                       address, data, reset_value));
+    end
+
+    if (address == REG_STATUS && quiet_since >= 0 && quiet_since <= read_ar_cycle) begin
+      idle_reads_checked++;
+      stretch = reset_quiet_since >= 0 ? "in a core reset" : "in a sweep";
+      if (!data[STATUS_IDLE])
+        fail($sformatf("STATUS reads %08h with idle clear %s, accepted in cycle %0d",
+                       data, stretch, read_ar_cycle));
     end
   endfunction
 
@@ -1261,6 +1312,8 @@ module mayon_tb;
     wait_cycles(50);
     if (l2.errors > 0)
       errors += l2.errors;
+    note($sformatf("quiet reads: %0d of STATUS judged against idle, %0d against reset values",
+                   idle_reads_checked, reset_reads_checked));
     $display("FIGURE cycles %0d", cycle);
     $display("SUMMARY test %s seed %0d: cycles %0d, lookups %0d/%0d answered %0d/%0d, L2 reads %0d, AXI writes %0d reads %0d, errors %0d",
              test_name, seed, cycle, accepted[0], accepted[1], answered[0], answered[1],
@@ -2313,6 +2366,7 @@ module mayon_tb;
 
     core_reset_fill_pending();
     conflict_priority_after_reset();
+    idle_in_reset_and_sweeps();
   endtask
 
   // RESETS AT MINIMUM LENGTH IN EACH CYCLE OF A TRANSFER
@@ -4837,6 +4891,84 @@ module mayon_tb;
     if (winner == 1)
       fail("first conflict after the core reset: port 1 won, the priority of before the reset was kept");
     write_ctrl(1, 1, 1);
+  endtask
+
+  // IDLE IN A CORE RESET AND IN SWEEPS
+  // STATUS is read back to back through a core reset of 60 cycles, the init sweep after it
+  // and a flush sweep, each read judged by check_quiet_read. Exact words are expected ten
+  // cycles into the reset, twenty after its release and twenty into the flush sweep.
+  localparam int QUIET_RESET = 60;
+
+  task automatic poll_status_while(bit in_reset, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    while ((in_reset ? !rst_n : !l2_link_up) && cycle - start < SWEEP_WAIT)
+      read_status(data);
+    if (cycle - start >= SWEEP_WAIT)
+      fail($sformatf("%s: still under way after %0d cycles", what, SWEEP_WAIT));
+  endtask
+
+  task automatic expect_checked(int reset_before, int idle_before, int reset_least, int idle_least,
+                                string what);
+    if (reset_reads_checked - reset_before < reset_least || idle_reads_checked - idle_before < idle_least)
+      fail($sformatf("%s: only %0d reads judged against reset values and %0d against idle",
+                     what, reset_reads_checked - reset_before, idle_reads_checked - idle_before));
+  endtask
+
+  task automatic idle_in_reset_and_sweeps();
+    int reset_before;
+    int idle_before;
+    bit reached;
+
+    // traffic, then idle
+    write_ctrl(1, 1, 1);
+    run_traffic(300, 20, 20);
+    stop_traffic();
+    wait_idle("idle before the core reset");
+
+    // core reset alone
+    reset_before = reset_reads_checked;
+    idle_before = idle_reads_checked;
+    core_reset_left = QUIET_RESET;
+    wait_cycles(10);
+    axi_expect(REG_STATUS, 32'h0000_0004, 32'hFFFF_FFFF, "STATUS ten cycles into a core reset");
+    axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO in a core reset");
+    axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI in a core reset");
+    axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups in a core reset");
+    poll_status_while(1, "core reset");
+    expect_checked(reset_before, idle_before, 6, 4, "core reset");
+
+    // init sweep
+    idle_before = idle_reads_checked;
+    while (cycle < core_release_cycle + 20)
+      @(posedge clk);
+    axi_expect(REG_STATUS, 32'h0000_0004, 32'hFFFF_FFFF, "STATUS twenty cycles into the init sweep");
+    if (l2_link_up)
+      fail("init sweep: l2_link_up rose before the STATUS read twenty cycles after the release");
+    poll_status_while(0, "init sweep");
+    expect_checked(reset_reads_checked, idle_before, 0, 10, "init sweep");
+    wait_init_done();
+
+    // flush sweep
+    write_root(root_a);
+    write_ctrl(1, 1, 1);
+    for (int i = 0; i < 8; i++)
+      lookup(i % 2, HOT_BASE + 36'(i));
+    wait_idle("idle before the flush");
+    idle_before = idle_reads_checked;
+    write_ctrl(1, 1, 1, 1);
+    link_edge(0, "flush sweep", reached);
+    if (!reached)
+      return;
+    wait_cycles(20);
+    axi_expect(REG_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "STATUS twenty cycles into a flush sweep");
+    if (l2_link_up)
+      fail("flush sweep: l2_link_up rose before the STATUS read twenty cycles into the sweep");
+    poll_status_while(0, "flush sweep");
+    expect_checked(reset_reads_checked, idle_before, 0, 10, "flush sweep");
+    wait_status(STATUS_FLUSH_BUSY, 0, 200, "flush sweep");
+    reference_flushed();
   endtask
 
   // RESETS IN TEST MODE
