@@ -1,5 +1,5 @@
 diff --git a/tb/mayon_tb.sv b/tb/mayon_tb.sv
-index 8093e58..46022a9 100644
+index 4a0b63d..60b3dc0 100644
 --- a/tb/mayon_tb.sv
 +++ b/tb/mayon_tb.sv
 @@ -25,6 +25,10 @@ module mayon_tb;
@@ -13,7 +13,7 @@ index 8093e58..46022a9 100644
    localparam int CTRL_PREDICTOR_RESET = 6;
  
    localparam int STATUS_INIT_DONE = 0;
-@@ -1112,7 +1116,7 @@ module mayon_tb;
+@@ -1163,7 +1167,7 @@ module mayon_tb;
    endtask
  
    task automatic write_ctrl(bit enable, bit prefetch = 1, bit walk_cache = 1, bit flush = 0,
@@ -22,7 +22,7 @@ index 8093e58..46022a9 100644
      logic [31:0] data;
      data = '0;
      data[CTRL_ENABLE] = enable;
-@@ -1120,6 +1124,7 @@ module mayon_tb;
+@@ -1171,6 +1175,7 @@ module mayon_tb;
      data[CTRL_WALK_CACHE] = walk_cache;
      data[CTRL_FLUSH] = flush;
      data[CTRL_PREDICTOR_RESET] = predictor_reset;
@@ -30,7 +30,7 @@ index 8093e58..46022a9 100644
      axi_write(REG_CTRL, data);
    endtask
  
-@@ -1243,7 +1248,7 @@ module mayon_tb;
+@@ -1294,7 +1299,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -39,7 +39,7 @@ index 8093e58..46022a9 100644
      write_root(root);
      write_ctrl(1, prefetch, 1);
    endtask
-@@ -1412,8 +1417,241 @@ module mayon_tb;
+@@ -1465,8 +1470,241 @@ module mayon_tb;
      check_counters("mixed");
    endtask
  
@@ -281,7 +281,7 @@ index 8093e58..46022a9 100644
      build_common();
      bring_up(root_a, 1);
      make_hot(128);
-@@ -1448,6 +1686,42 @@ module mayon_tb;
+@@ -1501,6 +1739,42 @@ module mayon_tb;
      fill_under_hits();
      fill_arbiter_banks();
      write_ctrl(1, 1, 1);
@@ -324,7 +324,7 @@ index 8093e58..46022a9 100644
    endtask
  
    // Port 0 hits every cycle on one page while walks of its own misses end.
-@@ -2140,7 +2414,7 @@ module mayon_tb;
+@@ -2193,7 +2467,7 @@ module mayon_tb;
      checks_on = 1;
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after reset");
@@ -333,7 +333,7 @@ index 8093e58..46022a9 100644
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after reset");
      axi_expect(REG_ROOT_HI, 32'h0, 32'hFFFF_FFFF, "ROOT_HI after reset");
      for (int i = 0; i < 12; i++)
-@@ -2157,12 +2431,12 @@ module mayon_tb;
+@@ -2210,12 +2484,12 @@ module mayon_tb;
          continue;
        axi_write(12'(1 << k), 32'h0);
        axi_expect(12'(1 << k), 32'h0, 32'hFFFF_FFFF, "unmapped above CTRL");
@@ -349,7 +349,7 @@ index 8093e58..46022a9 100644
      // the strobes are ignored
      axi_write(REG_ROOT_LO, root_a[31:0], 4'h0);
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO staged only");
-@@ -2188,7 +2462,7 @@ module mayon_tb;
+@@ -2241,7 +2515,7 @@ module mayon_tb;
      // control reset in mid-traffic: the root and the walks stay
      control_reset(MIN_RESET);
      wait_cycles(300);
@@ -358,7 +358,7 @@ index 8093e58..46022a9 100644
      axi_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000B, "status after control reset");
      axi_expect(REG_ROOT_LO, root_b[31:0], 32'hFFFF_FFFF, "ROOT_LO after control reset");
      axi_expect(REG_ROOT_HI, {24'b0, root_b[39:32]}, 32'hFFFF_FFFF, "ROOT_HI after control reset");
-@@ -2201,7 +2475,7 @@ module mayon_tb;
+@@ -2254,7 +2528,7 @@ module mayon_tb;
      // core reset alone with enable still set: nothing is accepted before a new ROOT
      core_reset(MIN_RESET);
      wait_init_done();
@@ -367,7 +367,7 @@ index 8093e58..46022a9 100644
      axi_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000B, "status after core reset");
      axi_expect(REG_ROOT_LO, 32'h0, 32'hFFFF_FFFF, "ROOT_LO after core reset");
      axi_expect(REG_COUNTER + 4 * COUNT_LOOKUPS, 32'h0, 32'hFFFF_FFFF, "lookups after core reset");
-@@ -2300,11 +2574,11 @@ module mayon_tb;
+@@ -2353,11 +2627,11 @@ module mayon_tb;
      core_reset_left = 100;
      for (int i = 0; i < 6; i++) begin
        axi_read(REG_STATUS, data);
@@ -381,7 +381,7 @@ index 8093e58..46022a9 100644
      write_root(root_a);
      wait_cycles(1000);
      stop_traffic();
-@@ -2342,7 +2616,7 @@ module mayon_tb;
+@@ -2396,7 +2670,7 @@ module mayon_tb;
        control_hit = (kind != 0);
  
        if (write_op)
@@ -390,7 +390,7 @@ index 8093e58..46022a9 100644
        else
          axi_read_start(REG_STATUS);
        wait_cycles(offset + 1);
-@@ -2373,7 +2647,7 @@ module mayon_tb;
+@@ -2427,7 +2701,7 @@ module mayon_tb;
          if (write_op)
            axi_read_start(REG_STATUS);
          else
@@ -399,7 +399,7 @@ index 8093e58..46022a9 100644
        end
        if (write_op) begin
          axi_write_wait();
-@@ -2386,7 +2660,7 @@ module mayon_tb;
+@@ -2440,7 +2714,7 @@ module mayon_tb;
          @(posedge clk);
  
        if (control_hit) begin
@@ -408,7 +408,7 @@ index 8093e58..46022a9 100644
        end
        if (core_hit) begin
          wait_init_done();
-@@ -2686,7 +2960,7 @@ module mayon_tb;
+@@ -2740,7 +3014,7 @@ module mayon_tb;
      write_ctrl(1, 1, 1, 0, 1);
      predictor.reset_counters();
      predictor.leaf_count = 0;
@@ -417,7 +417,7 @@ index 8093e58..46022a9 100644
      clear_counters();
      sweep(SWEEP_DOWN_BASE + 36'd512, 8, 0, late, predicted);
      $display("FIGURE prefetch_hits_after_predictor_reset %0d", late);
-@@ -2979,7 +3253,7 @@ module mayon_tb;
+@@ -3033,7 +3307,7 @@ module mayon_tb;
      // flush in mid-traffic
      for (int i = 0; i < 3; i++) begin
        write_ctrl(1, 1, 1, 1);
@@ -426,7 +426,7 @@ index 8093e58..46022a9 100644
        wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush");
        wait_cycles(random_range(200, 800));
      end
-@@ -4867,7 +5141,7 @@ module mayon_tb;
+@@ -4999,7 +5273,7 @@ module mayon_tb;
  
      wait_init_done();
      axi_expect(REG_STATUS, 32'h0000_0005, 32'h0000_1F0F, "status after resets in test mode");
