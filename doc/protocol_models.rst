@@ -353,8 +353,8 @@ design's bench list, and a phase by the label it prints.
   Both ports look up pages of bank 0 in every cycle, in the half of the bank that holds W's set,
   and port 0 misses on W. The fill buffer entry is not seen at the ports. We therefore count from
   W's response and require, while the lookups still run, that 48 cycles later STATUS shows no
-  busy walker and the TLB-fill counter reads 1. The 48 cycles hold the 16-cycle wait, the read
-  and write, the 8-cycle hold and the release, with about 12 cycles for the fill network and the
+  busy walker and the TLB-fill counter reads 1. The 48 cycles hold two 16-cycle waits, since the
+  read and the write each become urgent, then the hold after the write, the release and the
   STATUS path. We check that every other lookup hit (TLB or prefetch buffer), 1 walk, 0 merges
-  and 1 TLB fill, and that W then hits once. A fill that never became urgent would leave the
-  walker busy for the whole phase, but a wait of up to about 28 cycles would also pass.
+  and 1 TLB fill, and that W then hits once. On the design STATUS first shows the walker free 45
+  cycles after W's response, so a fill that waited 4 cycles longer would fail the check.

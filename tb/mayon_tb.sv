@@ -1720,10 +1720,10 @@ module mayon_tb;
   endtask
 
   // Both ports hit bank 0 in every cycle, in the half that holds W's set, so
-  // W's fill read only gets the bank as an urgent fill. The fill buffer entry
-  // is not seen at the ports, so the limit counts from W's response: the
-  // 16-cycle wait, the read and write, the 8-cycle hold and the release, with
-  // about 12 cycles for the fill network and the STATUS path.
+  // W's fill read and write each get the bank only once urgent. The fill buffer
+  // entry is not seen at the ports, so the limit counts from W's response: two
+  // 16-cycle waits, the hold after the write, the release and the STATUS path.
+  // STATUS first shows the walker free 45 cycles after the response.
   localparam int FILL_LIMIT = 48;
 
   task automatic fill_under_hits();
