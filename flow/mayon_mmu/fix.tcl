@@ -30,6 +30,23 @@ repair_timing -setup -setup_margin 8 -sequence "size,buffer" -skip_pin_swap -ski
 # of a hold buffer came to 322.4 ps against the 320 ps slew limit there and passed here.
 # Nets within 5% of a slew or load limit are repaired on the extracted wires as well.
 repair_design -slew_margin 5 -cap_margin 5
+
+# HOLD AT THE SCAN INPUTS
+# A scan input has no minimum delay after the mean clock arrival, and its chain head can sit on a
+# late leaf. Sign-off reads these paths up to 18 ps tighter at FF than this extraction, so every
+# chain head gets a buffer beside it, which the paths' setup margin easily pays for.
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports scan_in*] {
+  set heads [get_pins -quiet [get_fanout -from $port -endpoints_only -flat]]
+  if {[llength $heads] != 1} {
+    error "[get_full_name $port] reaches [llength $heads] endpoints, expected one chain head"
+  }
+  set index [regsub -all {[^0-9]} [get_full_name $port] ""]
+  set head [[$block findITerm [get_full_name $heads]] getInst]
+  set location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_full_name $heads] -location $location \
+    -buffer_name scan_hold_$index -net_name scan_hold_$index
+}
 detailed_placement
 check_placement
 
