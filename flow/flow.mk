@@ -46,8 +46,9 @@ $(foreach index,$(shell seq 2 $(words $(STAGES))),$(eval $(call stage_rules,$(wo
 
 # PICTURE
 PICTURE_STAGE ?= groute
+PICTURE_RESOLUTION ?= 0.2
 picture:
-	cd $(RESULTS_DIR) && PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
+	cd $(RESULTS_DIR) && PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 
 clean_layout:

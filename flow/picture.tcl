@@ -7,7 +7,7 @@ set image_dir [file join $::env(RESULTS_DIR) pictures]
 file mkdir $image_dir
 
 proc draw_pictures {stage image_dir} {
-  set resolution 0.2
+  set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
   gui::fit
   gui::clear_highlights -1
   gui::clear_selections
