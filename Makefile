@@ -41,6 +41,9 @@ signoff:
 # PORT TRACES AGAINST THE FROZEN RTL
 # The freeze commit, named by hash since a clone need not carry tags.
 TRACE_REVISION ?= 7221f8d8eaf6601b3b28b8a0654b15f815d4b391
+# The bench checks STATUS.idle in resets and sweeps since merge b8f747d, which the frozen RTL
+# fails, so both sides run the bench of the mend's commit, the last that the frozen RTL passes.
+TRACE_BENCH_REVISION ?= e68552dbbc86f9c413e8de459e0428756918cde7
 .PHONY: trace-compare
 trace-compare:
-	bash scripts/trace_compare.sh $(TRACE_REVISION)
+	bash scripts/trace_compare.sh $(TRACE_REVISION) $(TRACE_BENCH_REVISION)

@@ -1,9 +1,10 @@
 #!/bin/bash
-# Usage: scripts/trace_compare.sh [REVISION]
+# Usage: scripts/trace_compare.sh [REVISION [BENCH_REVISION]]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 revision=${1:-7221f8d8eaf6601b3b28b8a0654b15f815d4b391}
+bench_revision=${2:-}
 work=${TRACE_WORK:-build/trace}
 threads=${THREADS:-4}
 limit=${TRACE_TIMEOUT:-1800}
@@ -24,8 +25,19 @@ mkdir -p "$work/reference/tree" "$work/current" || fail "cannot make $work"
 git archive "$commit" | tar -x -C "$work/reference/tree" || fail "cannot unpack $revision"
 [[ -s $work/reference/tree/design.json ]] || fail "$revision has no design.json"
 
+# BENCH TREE
+# Both sides run the working tree's bench, or the bench of BENCH_REVISION where one is given.
+bench_root=$root
+if [[ -n $bench_revision ]]; then
+  bench_commit=$(git rev-parse --verify -q "$bench_revision^{commit}") || fail "no revision $bench_revision"
+  mkdir -p "$work/bench/tree" || fail "cannot make $work/bench"
+  git archive "$bench_commit" | tar -x -C "$work/bench/tree" || fail "cannot unpack $bench_revision"
+  bench_root=$work/bench/tree
+  [[ -s $bench_root/design.json ]] || fail "$bench_revision has no design.json"
+fi
+
 # DESIGN LISTS
-# Each side takes its RTL from its own design.json. The bench, its models and the runs are the working tree's.
+# Each side takes its RTL from its own design.json, and the bench, its models and the runs from the bench tree's.
 design_list() {
   python3 - "$1" "$2" << 'EOF'
 import json, sys
@@ -55,12 +67,12 @@ read_list() {
   [[ -z $values ]] || mapfile -t into <<< "$values"
 }
 
-read_list bench_files design.json bench
-read_list bench_inc design.json bench_inc
-read_list top design.json top
-read_list timescale design.json timescale
-read_list period design.json period
-read_list runs design.json plusargs
+read_list bench_files "$bench_root/design.json" bench
+read_list bench_inc "$bench_root/design.json" bench_inc
+read_list top "$bench_root/design.json" top
+read_list timescale "$bench_root/design.json" timescale
+read_list period "$bench_root/design.json" period
+read_list runs "$bench_root/design.json" plusargs
 [[ ${#runs[@]} -gt 0 ]] || fail "design.json lists no bench runs"
 [[ ${#bench_files[@]} -gt 0 ]] || fail "design.json lists no bench files"
 
@@ -77,13 +89,13 @@ build() {
     flags+=("-I$tree/$dir")
   done
   for dir in "${bench_inc[@]}"; do
-    flags+=("-I$root/$dir")
+    flags+=("-I$bench_root/$dir")
   done
   verilator --binary --timing -j "$threads" --build-jobs "$threads" \
     --top-module "${top[0]}" --timescale "${timescale[0]}" --Mdir "$work/$side/obj" -o bench \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -y "$root/tb/macros" -y "$root/tb/kit" +libext+.sv+.v "${flags[@]}" \
-    "${files[@]/#/$tree/}" "${bench_files[@]/#/$root/}" > "$work/$side/build.log" 2>&1 \
+    -y "$bench_root/tb/macros" -y "$bench_root/tb/kit" +libext+.sv+.v "${flags[@]}" \
+    "${files[@]/#/$tree/}" "${bench_files[@]/#/$bench_root/}" > "$work/$side/build.log" 2>&1 \
     || fail "$side does not build, see $work/$side/build.log"
   [[ -x $work/$side/obj/bench ]] || fail "$side: no bench program in $work/$side/obj"
 }
