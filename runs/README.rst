@@ -193,7 +193,28 @@ named in the last column.
      - 0
      - 46,439 um2, 64%
      - `clone12b.rst`_
+   * - clone-13, first layout
+     - e68552d (STATUS.idle mend), 16 walkers
+     - detailed route and the ECO; sign-off timing missed hold at FF by 1.4 ps (base) and 1.8 ps (B) at ``scan_in[2]``'s chain head
+     - +28.7
+     - 0
+     - +8.8
+     - 5,085 tracks, no edge short
+     - 0
+     - not kept
+     - `clone13.rst`_
+   * - clone-13
+     - f88a457 (chain-head buffers in the fix stage), 16 walkers
+     - ``RELEASE=1 make signoff``: all but record (wire length 2.1% under the record); then ``--record`` whole runs side by side: SIGNOFF PASS in both (28 and 29 passed); stepping B's insertion delay 1 ps over
+     - +28.7
+     - 0
+     - +8.8
+     - 5,085 tracks, no edge short
+     - 0
+     - 46,378 um2, 64%
+     - `clone13.rst`_
 
+.. _clone13.rst: clone13.rst
 .. _clone12b.rst: clone12b.rst
 .. _clone12.rst: clone12.rst
 .. _clone11.rst: clone11.rst
