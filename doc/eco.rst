@@ -63,8 +63,14 @@ Build
 both patches there, so the base RTL and its database stay as they are.
 ``designs/mayon_mmu_b.json`` lists the patched copies, and
 ``signoff/mayon_mmu_b.toml`` is the sign-off configuration of stepping B. It
-includes the same limits file as the base and freezes the pins, the outline
-and the clock tree against ``build/mayon_mmu/final.def``.
+includes the stepping B limits, which are the base's limits with two goals on
+the ECO's disturbance (at most 300 cells added and 1,500 moved), and freezes
+the pins, the outline and the clock tree against ``build/mayon_mmu/final.def``.
+``make signoff`` runs the same own checks on stepping B as on the base: the
+floorplan, Vt, insertion-delay and scan-shift checks on its routed database
+and netlist, and the four-state run on the patched RTL. The floorplan check
+reports B's utilization without judging it, because the ECO has no placement
+of its own and the target holds at placement.
 
 ============================  =========================================================
 target                        result
@@ -73,6 +79,9 @@ target                        result
 ``make eco-synth``            the patched RTL synthesized with the base script, in ``build/eco/synth``
 ``make eco-layout``           ``flow/mayon_mmu/eco.tcl`` on ``build/mayon_mmu/final.odb``, into ``build/mayon_mmu_b``
 ``make equivalence-eco``      the ECO'd netlist against the patched RTL
+``make handoff-b``            stepping B's views, in ``build/handoff/mayon_mmu_b``
+``make checks-b``             the own checks on stepping B's database and netlist
+``make xcheck-b``             the four-state run on the patched RTL
 ============================  =========================================================
 
 ECO script
@@ -130,60 +139,26 @@ then proves the ECO'd netlist equal to the patched RTL.
 Results
 =======
 
-Figures come from ``make stepping-b`` (the ECO script and the equivalence
-check) on the routed base database of clone-10 (commit cdf5bf8's layout, at
-commit 5a5802d), with the patched RTL of this page (the at-least tree into
-``fill_first_q``). The clone-9 base gave the same figures.
+Figures come from ``make stepping-b`` on clone-13, on the routed base database
+of commit f88a457, and from the whole sign-off run of stepping B at that
+commit (``runs/clone13.rst``).
 
 ====================================  ==============================================================
 figure                                value
 ====================================  ==============================================================
 endpoints that differ in simulation   241 before substitution, 2 after
 substitutions                         4 taken (``urgent_fill`` of each bank), 18 refused
-routed nets paired by proof           51,507 of 89,281
+routed nets paired by proof           50,284 of 88,324
 endpoints copied from the new cones   2 (``u_axi.rdata_q[4]``, ``rdata_q[5]``)
-cells added                           114, of which 3 scan flops, 75 copied cells, 35 repair buffers
-cells resized, moved, removed         19, 23, 24
-farthest legalisation move            67.7 um
-nets rerouted                         282
-setup on extracted wires              +0.1 ps after the reroute, +10.4 ps after one cell is resized
-hold after the ECO                    worst +15.0 ps
+cells added                           105, the 3 scan flops among them
+cells resized, moved, removed         13, 5, 23
+farthest legalisation move            44.9 um
+nets rerouted                         235
+setup on extracted wires              +11.6 ps in the ECO script
 router violations                     0
 ``make equivalence-eco``              EQUIVALENT
+whole sign-off run                    ``SIGNOFF PASS mayon_mmu_b: 29 passed``, goals 105 added and 5 moved
 ====================================  ==============================================================
-
-The whole run of stepping B on clone-9's base (``signoff run
-signoff/mayon_mmu_b.toml -j 4``) passed lock, size, structure, design,
-crossings, coverage and frozen (6 of 6, with the three added flops under
-``except``), and then ran out of memory, because it ran beside the base's
-whole run.
-
-The first whole run on clone-10's base passed 17 items and failed
-parasitics: the 7 nets of the two ``fill_threshold`` flops had no parasitics
-in sign-off timing, because the script created the flops with bare brackets
-in their names, which the database keeps escaped for registers read from a
-netlist. Commit 5a5802d creates them escaped; the netlist and the figures
-above did not change. The whole run on the corrected database passed 16
-items, parasitics (3 of 3) and slack (36 of 36, setup +23.1 ps at SS, hold
-+10.7 ps at FF) among them, with none failed, and was stopped before it ended
-(``runs/clone10.rst``).
-
-The next whole run (at commit e2bc128, on the same database rebuilt by ``make
-stepping-b`` with the same SHA-256) was stopped after ir failed at 27.2% and
-30.5% drop, because the configuration of stepping B fed the grid at the M7
-pin shapes: it did not include the base's feed points
-(``signoff/mayon_mmu.power.toml``). Commit 60960d4 includes them, since the
-ECO changes no strap. The whole run after that (started 20:19, 9,539 s)
-passed 29 checks and failed only record, because stepping B has no row in
-``runs/signoff.csv`` yet and the run was not made with ``--record``. Setup
-+23.1 ps at SS, hold +10.7 ps at FF, IR drop 2.43% on VDD and 2.52% on VSS,
-power 195.6 mW, worst slew 301.1 ps, mutants 29 of 30 and 18 of 20. The fifth run,
-with ``--record`` at commit 2153c9d, wrote B's figures to
-``runs/signoff.csv`` and failed record only because the pending row had
-nothing left failing under it. Commit 37356e1 committed the figures and
-removed the row. The sixth whole run, ``signoff run signoff/mayon_mmu_b.toml
--j 4 --record`` at commit 3eddf71 (8,387 s), ended ``SIGNOFF PASS
-mayon_mmu_b: 29 passed`` with the same figures. Stepping B is signed off.
 
 Paths that touch the TLB and prefetch-buffer macros are estimates, because
 their timing views are typical only.
@@ -191,53 +166,39 @@ their timing views are typical only.
 Setup closure
 -------------
 
-On the base of 6753565 the ECO missed setup at ``fill_first_q`` by 71.4 ps in
-sign-off timing. The synthesized compare was a chain of full adders, and its
-copied cells drove long wires at 276 ps to 298 ps of slew.
+The compare into ``fill_first_q`` and the grant paths through
+``urgent_fill`` set the ECO's timing. Synthesized as a count and a compare,
+the cone was a chain of full adders whose copied cells drove long wires, and
+a new cell placed at the mean of its pins was pulled far off by the one
+threshold input in the AXI slave. The RTL therefore counts the walkers in a
+balanced tree of at-least flags, and the script moves every new cell to the
+median of its pins and repairs the nets of new cells first.
 
-Two changes close it. The RTL counts the walkers in a balanced tree of
-at-least flags, and the script moves every new cell to the median of its pins
-and repairs the nets of new cells first. An intermediate run on clone-4 had
-the tree but placed by the mean of the pins, and its first repair also
-buffered the routed nets that new cells read, with a wire limit of 50 um. It
-still missed by 79.1 ps at ``fill_first_q``. The one threshold input had
-pulled the last stages of the tree to x = 211 um, so the path ran from the
-walkers (x about 350 um) there and back to the arbiter at 339 um. Another 18
-endpoints of port 1 missed by up to 38.2 ps behind buffers added on a routed
-net into an ``urgent_fill`` gate. The final run reads, on extracted
-wires at SS on the clone-4 base:
-
-::
-
-    u_miss.g_walker[8].u_walker.fill_pending_q$_DFF_P_/QN  178.24 137.63  570.16 v
-    eco_095223/Y (AO32x1_ASAP7_75t_L)                        99.11  78.56  742.50 v
-    eco_095231/Y (OA211x2_ASAP7_75t_L)                       32.78  83.94  826.44 v
-    eco_110099/Y (AND3x1_ASAP7_75t_L)                        87.40  62.97 1055.69 ^
-    u_lookup.u_arbiter.fill_first_q$_DFF_P_/D                              1057.96 ^
-    slack (MET)                                                             246.67
-
-The worst slew at an output of a new cell is 179.4 ps, at ``fill_first_q``
-itself, which drives the four ``urgent_fill`` gates, and at most 131.0 ps at a
-copied gate. The grant paths through ``urgent_fill`` meet with at least
-40.7 ps. These figures come from ``report_checks`` in a separate timing
-session on the ECO's ``final.odb``, extracted as in the script.
+In the sign-off run of stepping B the worst setup path at SS runs from
+``fill_first_q`` through the ``urgent_fill`` gate of bank 3 into its
+``s2_vpn_q`` register, at +5.2 ps. The five worst paths of ``clk`` all start
+at ``fill_first_q``, and the compare into it is not among them.
 
 Not run or not met
 ==================
 
-- Stepping B has no complete whole sign-off run. The items that its runs on
-  the clone-9 and clone-10 bases reached are listed under Results.
+- Stepping B misses the specification's ``clk`` insertion delay by 1 ps:
+  ``u_lookup.u_bank_2.fill_vpn_q[17]`` reads 381 ps on B's SS extraction,
+  against 380 ps in the base. The ECO adds no sink on that register's leaf
+  and keeps the base's clock tree frozen, so the margin has to come from the
+  base's tree. The miss stands in ``signoff/pending``.
 - The clock-tree item of ``frozen`` needs the three added flops under
   ``except``, because the plan freezes the tree and the ECO adds sinks to it.
   The sign-off configuration names them with the reason.
 - Legalisation with every routed cell locked still moves some new cells far
-  from their anchors when no site is free nearby (67.7 um on the clone-9 and clone-10 bases).
-  The script reports the farthest move but does not act on it.
-- The local proofs pair 51,507 of 89,281 routed nets. Placement and repair
-  rebuilt the base's logic after synthesis, so 7,978 endpoints are alike in
+  from their anchors when no site is free nearby (44.9 um on the clone-13
+  base). The script reports the farthest move but does not act on it.
+- The local proofs pair 50,284 of 88,324 routed nets. Placement and repair
+  rebuilt the base's logic after synthesis, so 8,057 endpoints are alike in
   simulation but not proved by the script. They are left unchanged, and only
   the equivalence checker proves them.
-- The sign-off items design and bench run on the patched RTL, not on a
-  simulation of the ECO'd netlist. The at-least tree was compared with the
-  count over all 65,536 pending patterns at every threshold in a separate
-  simulation, which is not part of the bench.
+- The floorplan check reads stepping B's routed database, so it reports
+  utilization (64.2%) without judging it against the placement target.
+- The at-least tree was compared with the count over all 65,536 pending
+  patterns at every threshold in a separate simulation, which is not part of
+  the bench.

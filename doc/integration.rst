@@ -2,15 +2,18 @@
 Integration notes
 =================
 
-We hand over the routed base database, its GDS, the timing and IR reports
-and the restructuring record. Stepping B has had no whole sign-off run yet
-(see *Stepping B ECO*), so only the base views are built by ``make handoff``.
+We hand over both routed databases, the base and stepping B, with their GDS,
+timing and IR reports and the restructuring record. ``make handoff`` builds
+the views of each stepping from its own routed database, the base's in
+``build/handoff/mayon_mmu`` and stepping B's in ``build/handoff/mayon_mmu_b``.
+Both keep the cell name ``mayon_mmu`` and the same outline and pins, so either
+drops into the same place in the chip.
 
 Views
 =====
 
 ==================  =========================================================
-view                file in ``build/handoff``
+view                file in each stepping's folder
 ==================  =========================================================
 GDS                 ``mayon_mmu.gds`` (the two macros kept as abstracts)
 LEF                 ``mayon_mmu.lef``
@@ -19,6 +22,10 @@ netlist             ``mayon_mmu.v``
 SPEF                ``mayon_mmu_ss.spef``, ``_tt.spef``, ``_ff.spef`` (one RC set)
 SDC                 ``mayon_mmu.sdc``; ``mayon_mmu_views.sdc`` without driving cells
 ==================  =========================================================
+
+Stepping B's netlist differs from the base's on the grant path of the bank
+arbiter and in the CTRL read-back on ``axi_rdata[5:4]``, so its Liberty, SPEF
+and netlist must not be swapped with the base's.
 
 The Liberty views are written from constraints without ``set_driving_cell``,
 so the clock port's driver is not counted into every arc.
@@ -41,11 +48,15 @@ Budgets and margins
 
 - Port budgets count from the mean clock arrival at the registers: 380 ps at
   the lookup ports, 430 ps at the L2 port, 950 ps against ``clk_axi`` at
-  AXI4-Lite. Port registers lie within 8 ps (lookup) and 11 ps (L2) of the
-  mean arrival on ``clk``, and 16 ps on ``clk_axi`` (clone-9, SS extraction).
-- Insertion delay is about 350 ps on average and 365 ps at most for ``clk``,
-  and 355 ps at most for ``clk_axi`` (clone-9, SS extraction without OCV
-  derate), within the 380 ps and 450 ps that the neighbours are balanced to.
+  AXI4-Lite. In the base, port registers lie within 9 ps (lookup) and 17 ps
+  (L2) of the mean arrival on ``clk``, and 10 ps on ``clk_axi`` (clone-13, SS
+  extraction).
+- Insertion delay in the base is 358 ps on average and 380 ps at most for
+  ``clk``, and 359 ps at most for ``clk_axi`` (clone-13, SS extraction
+  without OCV derate), within the 380 ps and 450 ps that the neighbours are
+  balanced to. The latest ``clk`` register sits at the limit,
+  and in stepping B the same register reads 381 ps, 1 ps over it (listed in
+  ``signoff/pending``).
 - The block's IR analysis assumes chip M8 straps every 40 um per net, VSS at
   y = 10 + 40k um and VDD at 30 + 40k um from the south edge
   (``signoff/mayon_mmu.power.toml``). Another offset changes the feed points.
